@@ -23,6 +23,13 @@ package vsu_pkg;
   localparam int INPUT_FIFO_DEPTH = 16;
   localparam int OUTPUT_FIFO_DEPTH = 16;
 
+  // PROBE SIDE
+  localparam int WINDOW_ENTRIES = 4;
+  localparam int FLIGHT_DEPTH = 16;
+  localparam int FLIGHT_BITS = $clog2(FLIGHT_DEPTH);
+  localparam int SHADOW_ENTRIES = 2;
+  localparam int CLEAR_CYCLES = TABLE_ENTRIES;
+
   // PORT WIDTHS
   localparam int SLOTS = 2;
   localparam int SLOT_WIDTH = 192;
@@ -62,5 +69,10 @@ package vsu_pkg;
   localparam logic [15:0] SPLIT_X2_RESET = 16'd3072;
   localparam logic [15:0] SPLIT_Y_RESET = 16'd1024;
   localparam logic [31:0] ID_VALUE = {16'h5653, 8'h01, 8'(PROBE_LANES)};
+
+  // ALLOCATION INTERFACE
+  localparam int ALLOC_TRIANGLES = 2;
+  localparam int ALLOC_VERTICES = 6;
+  localparam int TRIANGLE_BITS = 3 * SLOT_BITS;
 
 endpackage

@@ -1,0 +1,551 @@
+// In-order slot allocation of whole triangles, batch close and table write-back.
+module vsu_allocator
+  import vsu_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+
+  // new entries of the in-flight queue
+  input  logic [1:0]                                  load_valid,
+  input  logic [FLIGHT_BITS-1:0]                      load_flight,
+  input  logic [1:0]                                  load_triangle,
+  input  logic [1:0]                                  load_end,
+  input  logic [2*96-1:0]                             load_index,
+  input  logic [6*BANK_BITS-1:0]                      load_bank,
+  input  logic [6*ENTRY_BITS-1:0]                     load_address,
+
+  // entries leaving the window
+  input  logic [WINDOW_ENTRIES-1:0]                   leave_valid,
+  input  logic [WINDOW_ENTRIES*FLIGHT_BITS-1:0]       leave_flight,
+  input  logic [WINDOW_ENTRIES*TAG_BITS-1:0]          leave_tag,
+  input  logic [WINDOW_ENTRIES-1:0]                   leave_mixed,
+  input  logic [WINDOW_ENTRIES*3-1:0]                 leave_follow,
+  input  logic [WINDOW_ENTRIES*3*(FLIGHT_BITS+2)-1:0] leave_leader,
+
+  // compare results
+  input  logic [TABLE_BANKS-1:0]                      result_valid,
+  input  logic [TABLE_BANKS*FLIGHT_BITS-1:0]          result_flight,
+  input  logic [TABLE_BANKS*2-1:0]                    result_vertex,
+  input  logic [TABLE_BANKS-1:0]                      result_hit,
+  input  logic [TABLE_BANKS*SLOT_BITS-1:0]            result_slot,
+
+  // batch side
+  input  logic                                        fill_open,
+  output logic [1:0]                                  alloc_triangle_valid,
+  output logic [2*3*SLOT_BITS-1:0]                    alloc_triangle_slots,
+  output logic [2:0]                                  alloc_vertex_count,
+  output logic [6*INDEX_BITS-1:0]                     alloc_vertex_index,
+  output logic                                        alloc_close,
+  output logic                                        alloc_end,
+
+  // open batch state for admission
+  output logic [TAG_BITS-1:0]                         batch_tag,
+  output logic [COUNT_BITS-1:0]                       open_vertices,
+  output logic [COUNT_BITS-1:0]                       open_triangles,
+  output logic [1:0]                                  allocated_triangles,
+  output logic                                        end_allocated,
+  output logic [1:0]                                  flight_released,
+
+  // table write-back
+  output logic [TABLE_BANKS-1:0]                      write_valid,
+  output logic [TABLE_BANKS*ENTRY_BITS-1:0]           write_address,
+  output logic [TABLE_BANKS*64-1:0]                   write_data,
+  output logic                                        clear_start
+);
+
+  localparam int D = FLIGHT_DEPTH;
+  localparam int LEADER_BITS = FLIGHT_BITS + 2;
+  localparam int RECENT = WINDOW_ENTRIES + SHADOW_ENTRIES - 1;
+
+  // IN-FLIGHT QUEUE
+  logic [D-1:0]             flight_valid;
+  logic [D-1:0]             flight_left;
+  logic [D-1:0]             flight_triangle;
+  logic [D-1:0]             flight_end;
+  logic [D-1:0]             flight_stale;
+  logic [INDEX_BITS-1:0]    flight_index [D][3];
+  logic [BANK_BITS-1:0]     flight_bank [D][3];
+  logic [ENTRY_BITS-1:0]    flight_address [D][3];
+  logic [2:0]               flight_done [D];
+  logic [2:0]               flight_follow [D];
+  logic [2:0]               flight_hit [D];
+  logic [FLIGHT_BITS-1:0]   flight_distance [D][3];     // entries back to the leader
+  logic [1:0]               flight_source [D][3];       // vertex of the leader
+  logic [SLOT_BITS-1:0]     flight_slot [D][3];
+  logic [SLOT_BITS-1:0]     recent_slot [RECENT][3];
+  logic [D-1:0]             head;                       // one-hot
+
+  // BATCH LIMITS
+  // The limit flags are registered with the counts, formed for every count that
+  // the cycle can produce.
+  logic [3:0] fits;
+  logic       pair_room;
+  logic       triangles_full;
+
+  // HEAD ENTRIES
+  // The head is one-hot, and the state that decides a close is formed for every
+  // entry before the head select, to keep the allocation within one cycle.
+  logic [D-1:0]             head_select [2];
+  logic [D-1:0]             entry_ready;
+  logic [D-1:0]             entry_over;
+  logic [2:0]               entry_miss [D];
+  logic [1:0]               entry_misses [D];
+  logic [1:0]               ready;
+  logic [1:0]               is_triangle;
+  logic [1:0]               has_end;
+  logic [1:0]               stale;
+  logic                     over_limit;
+  logic [2:0]               fresh_miss [2];
+
+  always_comb begin
+    for (int e = 0; e < D; e++) begin
+      entry_miss[e] = ~flight_follow[e] & ~flight_hit[e];
+      entry_ready[e] = flight_valid[e] & flight_left[e] & (~flight_triangle[e] | ((flight_done[e] | flight_follow[e]) == 3'b111));
+      entry_misses[e] = 2'(entry_miss[e][0]) + 2'(entry_miss[e][1]) + 2'(entry_miss[e][2]);
+      if (flight_stale[e]) begin
+        entry_misses[e] = 2'd3;
+      end
+      entry_over[e] = triangles_full | ~fits[entry_misses[e]];
+    end
+    head_select[0] = head;
+    head_select[1] = {head[D-2:0], head[D-1]};
+    over_limit = |(head_select[0] & entry_over);
+    for (int t = 0; t < 2; t++) begin
+      ready[t] = |(head_select[t] & entry_ready);
+      is_triangle[t] = |(head_select[t] & flight_triangle);
+      has_end[t] = |(head_select[t] & flight_end);
+      stale[t] = |(head_select[t] & flight_stale);
+      fresh_miss[t] = '0;
+      for (int e = 0; e < D; e++) begin
+        if (head_select[t][e]) begin
+          fresh_miss[t] = fresh_miss[t] | entry_miss[e];
+        end
+      end
+    end
+  end
+
+  // HEAD FIELDS
+  logic [2:0]               head_follow [2];
+  logic [FLIGHT_BITS-1:0]   head_distance [2][3];
+  logic [1:0]               head_source [2][3];
+  logic [SLOT_BITS-1:0]     head_slot [2][3];
+  logic [INDEX_BITS-1:0]    new_index [6];
+  logic [BANK_BITS-1:0]     new_bank [6];
+  logic [ENTRY_BITS-1:0]    new_address [6];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      head_follow[t] = '0;
+      for (int k = 0; k < 3; k++) begin
+        head_distance[t][k] = '0;
+        head_source[t][k] = '0;
+        head_slot[t][k] = '0;
+        new_index[3*t+k] = '0;
+        new_bank[3*t+k] = '0;
+        new_address[3*t+k] = '0;
+      end
+      for (int e = 0; e < D; e++) begin
+        if (head_select[t][e]) begin
+          head_follow[t] = head_follow[t] | flight_follow[e];
+          for (int k = 0; k < 3; k++) begin
+            head_distance[t][k] = head_distance[t][k] | flight_distance[e][k];
+            head_source[t][k] = head_source[t][k] | flight_source[e][k];
+            head_slot[t][k] = head_slot[t][k] | flight_slot[e][k];
+            new_index[3*t+k] = new_index[3*t+k] | flight_index[e][k];
+            new_bank[3*t+k] = new_bank[3*t+k] | flight_bank[e][k];
+            new_address[3*t+k] = new_address[3*t+k] | flight_address[e][k];
+          end
+        end
+      end
+    end
+  end
+
+  // SLOT RESOLUTION
+  // Every triangle that was in flight when its own batch closed, the closing one
+  // included, takes three new vertices, so no slot of the old batch leaks over.
+  logic                     close;
+  logic [1:0]               all_new;
+  logic [5:0]               is_new;
+  logic [SLOT_BITS-1:0]     open_plus [8];
+  logic [2:0]               rank [6];
+  logic [2:0]               rank_count;
+  logic [SLOT_BITS-1:0]     slot [6];
+  logic [2:0]               position [6];
+  logic [FLIGHT_BITS-1:0]   distance;
+  logic [1:0]               source;
+  logic [1:0]               take;
+  logic [2:0]               new_count;
+  logic                     take_end;
+
+  // Slot and count sums are formed from the open count ahead of the selects.
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      open_plus[n] = SLOT_BITS'(open_vertices + COUNT_BITS'(n));
+    end
+  end
+
+  always_comb begin
+    close = ready[0] & is_triangle[0] & fill_open & over_limit;
+    all_new[0] = stale[0] | close;
+    all_new[1] = stale[1];
+
+    // Two triangles a cycle, but the second waits near the batch limits and in a
+    // cycle that closes, because alloc_close comes ahead of both triangles.
+    take = 2'd0;
+    take_end = 1'b0;
+    if (fill_open && ready[0]) begin
+      take = 2'd1;
+      if (!is_triangle[0]) begin
+        take_end = 1'b1;
+      end else if (has_end[0]) begin
+        take_end = 1'b1;
+      end else if (ready[1] && !is_triangle[1]) begin
+        take = 2'd2;
+        take_end = 1'b1;
+      end else if (ready[1] && !close && pair_room) begin
+        take = 2'd2;
+        take_end = has_end[1];
+      end
+    end
+
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        is_new[3*t+k] = all_new[t] | fresh_miss[t][k];
+      end
+    end
+    if (take == 2'd0 || !is_triangle[0]) begin
+      is_new[2:0] = 3'b000;
+    end
+    if (take != 2'd2 || !is_triangle[1]) begin
+      is_new[5:3] = 3'b000;
+    end
+    new_count = '0;
+    for (int p = 0; p < 6; p++) begin
+      position[p] = new_count;
+      new_count = new_count + 3'(is_new[p]);
+    end
+
+    rank_count = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        rank[3*t+k] = rank_count;
+        rank_count = rank_count + 3'(all_new[t] | fresh_miss[t][k]);
+      end
+    end
+
+    // A leader lies at most RECENT entries back, in this triangle, in the other
+    // triangle of this cycle, or among the last entries allocated.
+    distance = '0;
+    source = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        slot[3*t+k] = '0;
+        if (all_new[t] || fresh_miss[t][k]) begin
+          slot[3*t+k] = close ? SLOT_BITS'(rank[3*t+k]) : open_plus[rank[3*t+k]];
+        end else if (head_follow[t][k]) begin
+          distance = head_distance[t][k];
+          source = head_source[t][k];
+          for (int d = 1; d <= RECENT; d++) begin
+            if (d > t && int'(distance) == d && source != 2'd3) begin
+              slot[3*t+k] = recent_slot[d-t-1][source];
+            end
+          end
+          for (int m = 0; m < 3; m++) begin
+            if (m < k && distance == '0 && source == 2'(m)) begin
+              slot[3*t+k] = slot[3*t+m];
+            end
+            if (t == 1 && distance == FLIGHT_BITS'(1) && source == 2'(m)) begin
+              slot[3*t+k] = slot[m];
+            end
+          end
+        end else begin
+          slot[3*t+k] = head_slot[t][k];
+        end
+      end
+    end
+  end
+
+  // NEXT BATCH STATE
+  logic [1:0]               triangle_take;
+  logic [COUNT_BITS-1:0]    vertices_next;
+  logic [COUNT_BITS-1:0]    open_vertices_plus [8];
+  logic [COUNT_BITS-1:0]    triangles_next;
+  logic [COUNT_BITS-1:0]    open_triangles_plus [3];
+  logic [3:0]               fits_by_count [8];
+  logic [7:0]               vertex_pair_by_count;
+  logic [2:0]               triangles_full_by_count;
+  logic [2:0]               triangle_pair_by_count;
+  logic [3:0]               fits_next;
+  logic                     vertex_pair_next;
+  logic                     triangles_full_next;
+  logic                     triangle_pair_next;
+  logic [TAG_BITS-1:0]      tag_next;
+  logic [TAG_BITS-1:0]      write_tag;
+  logic                     tag_wrap;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      open_vertices_plus[n] = open_vertices + COUNT_BITS'(n);
+    end
+    triangle_take = '0;
+    if (take != 2'd0 && is_triangle[0]) begin
+      triangle_take = 2'd1;
+    end
+    if (take == 2'd2 && is_triangle[1]) begin
+      triangle_take = 2'd2;
+    end
+    for (int n = 0; n < 8; n++) begin
+      for (int m = 0; m < 4; m++) begin
+        fits_by_count[n][m] = open_vertices_plus[n] <= COUNT_BITS'(BATCH_VERTICES - m);
+      end
+      vertex_pair_by_count[n] = open_vertices_plus[n] <= COUNT_BITS'(BATCH_VERTICES - 6);
+    end
+    for (int n = 0; n < 3; n++) begin
+      open_triangles_plus[n] = open_triangles + COUNT_BITS'(n);
+      triangles_full_by_count[n] = open_triangles_plus[n] >= COUNT_BITS'(BATCH_TRIANGLES);
+      triangle_pair_by_count[n] = open_triangles_plus[n] <= COUNT_BITS'(BATCH_TRIANGLES - 2);
+    end
+
+    vertices_next = open_vertices_plus[new_count];
+    fits_next = fits_by_count[new_count];
+    vertex_pair_next = vertex_pair_by_count[new_count];
+    triangles_next = open_triangles_plus[triangle_take];
+    triangles_full_next = triangles_full_by_count[triangle_take];
+    triangle_pair_next = triangle_pair_by_count[triangle_take];
+    if (close) begin
+      vertices_next = COUNT_BITS'(new_count);
+      triangles_next = COUNT_BITS'(triangle_take);
+    end
+    if (close || take_end) begin
+      fits_next = '1;
+      vertex_pair_next = 1'b1;
+      triangles_full_next = 1'b0;
+      triangle_pair_next = 1'b1;
+    end
+    write_tag = batch_tag + TAG_BITS'(close);
+    tag_next = write_tag + TAG_BITS'(take_end);
+    if (take_end) begin
+      vertices_next = '0;
+      triangles_next = '0;
+    end
+    tag_wrap = (close | take_end) & (tag_next < batch_tag);
+    clear_start = tag_wrap;
+  end
+
+  // TABLE WRITE-BACK
+  // A bank takes one write a cycle, so a second new vertex for the same bank is
+  // dropped. The table then misses it later, which costs a duplicate only.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      for (int b = 0; b < TABLE_BANKS; b++) begin
+        write_valid[b] <= 1'b0;
+        for (int p = 5; p >= 0; p--) begin
+          if (is_new[p] && new_bank[p] == BANK_BITS'(b)) begin
+            write_valid[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < TABLE_BANKS; b++) begin
+      for (int p = 5; p >= 0; p--) begin
+        if (is_new[p] && new_bank[p] == BANK_BITS'(b)) begin
+          write_address[ENTRY_BITS*b +: ENTRY_BITS] <= new_address[p];
+          write_data[64*b +: 64] <= {9'd0, slot[p], 1'b1, write_tag, new_index[p]};
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 6; p++) begin
+      alloc_triangle_slots[SLOT_BITS*p +: SLOT_BITS] <= slot[p];
+    end
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < 6; p++) begin
+        if (is_new[p] && position[p] == 3'(n)) begin
+          alloc_vertex_index[INDEX_BITS*n +: INDEX_BITS] <= new_index[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_triangle_valid <= '0;
+      alloc_vertex_count <= '0;
+      alloc_close <= 1'b0;
+      alloc_end <= 1'b0;
+      batch_tag <= '0;
+      open_vertices <= '0;
+      open_triangles <= '0;
+      fits <= '1;
+      pair_room <= 1'b1;
+      triangles_full <= 1'b0;
+      flight_released <= '0;
+    end else begin
+      alloc_triangle_valid[0] <= triangle_take != 2'd0;
+      alloc_triangle_valid[1] <= triangle_take == 2'd2;
+      alloc_vertex_count <= new_count;
+      alloc_close <= close;
+      alloc_end <= take_end;
+      batch_tag <= tag_next;
+      open_vertices <= vertices_next;
+      open_triangles <= triangles_next;
+      fits <= fits_next;
+      pair_room <= vertex_pair_next & triangle_pair_next;
+      triangles_full <= triangles_full_next;
+      flight_released <= take;
+    end
+  end
+
+  assign allocated_triangles = 2'(alloc_triangle_valid[0]) + 2'(alloc_triangle_valid[1]);
+  assign end_allocated = alloc_end;
+
+  // QUEUE UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= D'(1);
+      flight_valid <= '0;
+      flight_left <= '0;
+    end else begin
+      if (take == 2'd1) begin
+        head <= {head[D-2:0], head[D-1]};
+      end else if (take == 2'd2) begin
+        head <= {head[D-3:0], head[D-1:D-2]};
+      end
+      for (int e = 0; e < D; e++) begin
+        for (int t = 0; t < 2; t++) begin
+          if (int'(take) > t && head_select[t][e]) begin
+            flight_valid[e] <= 1'b0;
+            flight_left[e] <= 1'b0;
+          end
+        end
+        for (int w = 0; w < WINDOW_ENTRIES; w++) begin
+          if (leave_valid[w] && leave_flight[FLIGHT_BITS*w +: FLIGHT_BITS] == FLIGHT_BITS'(e)) begin
+            flight_left[e] <= 1'b1;
+          end
+        end
+        for (int n = 0; n < 2; n++) begin
+          if (load_valid[n] && load_flight + FLIGHT_BITS'(n) == FLIGHT_BITS'(e)) begin
+            flight_valid[e] <= 1'b1;
+            flight_left[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < D; e++) begin
+      for (int n = 0; n < 2; n++) begin
+        if (load_valid[n] && load_flight + FLIGHT_BITS'(n) == FLIGHT_BITS'(e)) begin
+          flight_triangle[e] <= load_triangle[n];
+          flight_end[e] <= load_end[n];
+          for (int k = 0; k < 3; k++) begin
+            flight_index[e][k] <= load_index[96*n+32*k +: 32];
+            flight_bank[e][k] <= load_bank[BANK_BITS*(3*n+k) +: BANK_BITS];
+            flight_address[e][k] <= load_address[ENTRY_BITS*(3*n+k) +: ENTRY_BITS];
+          end
+        end
+      end
+      for (int w = 0; w < WINDOW_ENTRIES; w++) begin
+        if (leave_valid[w] && leave_flight[FLIGHT_BITS*w +: FLIGHT_BITS] == FLIGHT_BITS'(e)) begin
+          for (int k = 0; k < 3; k++) begin
+            flight_follow[e][k] <= leave_follow[3*w+k];
+            flight_distance[e][k] <= leave_flight[FLIGHT_BITS*w +: FLIGHT_BITS] - leave_leader[LEADER_BITS*(3*w+k)+2 +: FLIGHT_BITS];
+            flight_source[e][k] <= leave_leader[LEADER_BITS*(3*w+k) +: 2];
+          end
+        end
+      end
+    end
+  end
+
+  // A triangle becomes stale when the tag moves after its first probe, which
+  // covers every triangle past arbitration at a close.
+  logic tag_moves;
+
+  assign tag_moves = close | take_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_stale <= '0;
+    end else begin
+      for (int e = 0; e < D; e++) begin
+        if (tag_moves) begin
+          flight_stale[e] <= 1'b1;
+        end
+        for (int w = 0; w < WINDOW_ENTRIES; w++) begin
+          if (leave_valid[w] && leave_flight[FLIGHT_BITS*w +: FLIGHT_BITS] == FLIGHT_BITS'(e)) begin
+            flight_stale[e] <= leave_mixed[w] | (leave_tag[TAG_BITS*w +: TAG_BITS] != batch_tag) | tag_moves;
+          end
+        end
+      end
+    end
+  end
+
+  // Result flags are control state, cleared at load so a new entry never sees
+  // the results of the one before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < D; e++) begin
+        flight_done[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < D; e++) begin
+        for (int n = 0; n < 2; n++) begin
+          if (load_valid[n] && load_flight + FLIGHT_BITS'(n) == FLIGHT_BITS'(e)) begin
+            flight_done[e] <= '0;
+          end
+        end
+        for (int b = 0; b < TABLE_BANKS; b++) begin
+          for (int k = 0; k < 3; k++) begin
+            if (result_valid[b] && result_flight[FLIGHT_BITS*b +: FLIGHT_BITS] == FLIGHT_BITS'(e) && result_vertex[2*b +: 2] == 2'(k)) begin
+              flight_done[e][k] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < D; e++) begin
+      for (int b = 0; b < TABLE_BANKS; b++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (result_valid[b] && result_flight[FLIGHT_BITS*b +: FLIGHT_BITS] == FLIGHT_BITS'(e) && result_vertex[2*b +: 2] == 2'(k)) begin
+            flight_hit[e][k] <= result_hit[b];
+            flight_slot[e][k] <= result_slot[SLOT_BITS*b +: SLOT_BITS];
+          end
+        end
+      end
+    end
+  end
+
+  // RECENT SLOTS
+  always_ff @(posedge clk) begin
+    if (take == 2'd1) begin
+      for (int k = 0; k < 3; k++) begin
+        recent_slot[0][k] <= slot[k];
+      end
+      for (int r = 1; r < RECENT; r++) begin
+        recent_slot[r] <= recent_slot[r-1];
+      end
+    end else if (take == 2'd2) begin
+      for (int k = 0; k < 3; k++) begin
+        recent_slot[0][k] <= slot[3+k];
+        recent_slot[1][k] <= slot[k];
+      end
+      for (int r = 2; r < RECENT; r++) begin
+        recent_slot[r] <= recent_slot[r-2];
+      end
+    end
+  end
+
+endmodule
