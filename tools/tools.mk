@@ -1,0 +1,61 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+SYNTH = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT)
+
+# LAYOUT
+# The layout scripts keep to OpenROAD's commands and read their settings from the environment.
+LAYOUT_THREADS ?= 8
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# SIMULATION
+SIM_THREADS ?= 8
+SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --cache $(BUILD)/bench/cache
+
+# EQUIVALENCE
+comma := ,
+empty :=
+space := $(empty) $(empty)
+# $(call equiv_recipe,TOP,SOURCES,NETLIST,HINTS,FOLDER,CLOCKS,BLACKBOXES,RESETS)
+# The checker refuses paths through a link and inputs in its working folder, so
+# it runs in the real folder with its inputs one folder below. scan_en is held
+# at 0. Once the chains are stitched, the scan outputs must also be taken off
+# the reference (--remove-port) and off a copy of the netlist. The resets are
+# held for four clocks, which covers the two synchronizer stages and the
+# partitions' reset register.
+EQUIV_THREADS ?= 8
+EQUIV_WALL_SECONDS ?= 1800
+EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
+EQUIV = eqcheck
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+define equiv_recipe
+rm -rf $(5) && mkdir -p $(5)/in
+$(EQUIV_REFERENCE) --top $(1) $(foreach box,$(7),--blackbox $(box)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(5)/in/ref.v $(2) > $(5)/reference.log 2>&1
+cp -r $(4) $(5)/in/hints
+cp $(3) $(5)/in/net.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: $(1)" \
+  "verilog_design2_top: $(1)" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
+  "constants: {scan_en: 0}" \
+  "reset: {$(subst |, ,$(subst $(space),$(comma) ,$(foreach reset,$(8),$(reset):|0)))}" \
+  "reset_cycles: 4" \
+  "hints: ['in/hints']" \
+  "$$(sed -n 's/^# the job needs //p' $(4)/hints.lec)" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
+  "report_json: report.json" \
+  $(if $(word 2,$(6)),"control_rule: off") > $(5)/job.yaml
+cd "$$(realpath $(5))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1 && status=0 || status=$$?; tail -5 equiv.log; exit $$status; }
+endef
