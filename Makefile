@@ -1,0 +1,237 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Tool commands live in the make include of tools/; the layout stages' scripts
+# and their settings come from flow/layout.mk, which is read first so that its
+# plain assignments win over the defaults below.
+include tools/tools.mk
+-include flow/layout.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+export PLATFORM_DIR
+
+LEVELS := partition top
+LAYOUT_STAGES := floorplan place cts route final
+partition_DESIGN := vsu_partition
+top_DESIGN := vsu_top
+
+# DESIGN FILES
+json_list = $(shell $(PYTHON) -c 'import json, functools; v = functools.reduce(dict.get, "$(2)".split("."), json.load(open("$(1)"))); print(v if isinstance(v, str) else " ".join(v))')
+
+partition_RTL := $(call json_list,designs/vsu_partition.json,files)
+top_RTL := $(call json_list,designs/vsu_top.json,files)
+BENCH_FILES := $(call json_list,designs/vsu_top.json,bench.files)
+BENCH_TOP := $(call json_list,designs/vsu_top.json,bench.top)
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("designs/vsu_top.json"))["bench"]["plusargs"]]')
+
+partition_SDC := constraints/vsu_partition.func.sdc constraints/vsu_partition.shift.sdc constraints/vsu_partition.sdc
+top_SDC := constraints/vsu_top.func.sdc constraints/vsu_top.shift.sdc constraints/vsu_top.sdc
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or its settings change, not
+# their dates. Each stamp holds a sum over both and is rewritten only when the
+# sum differs. Stage targets depend on stamps alone, and make looks at a
+# stamp's date again after its recipe, so an unchanged stamp stops the chain.
+define stamp_recipe
+@mkdir -p $(STAMPS)
+@{ printf '%s\n' $(foreach word,$(2),'$(word)'); sha256sum $(sort $(1)); } | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# The partition is built whole. The top is built with the partition as a black
+# box, read from the partition's timing view once one has been written.
+partition_SYNTH_SDC := constraints/vsu_partition.func.sdc
+top_SYNTH_SDC := constraints/vsu_top.func.sdc
+partition_SYNTH_WORDS :=
+top_SYNTH_WORDS = blackbox=vsu_partition $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW))
+
+define synth_stage
+$(STAMPS)/$(1)-synth.sha: FORCE
+	$$(call stamp_recipe,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$(if $$(filter top,$(1)),$$(wildcard $$(partition_VIEW_SLOW))),$$(SYNTH) top=$$($(1)_DESIGN) $$($(1)_SYNTH_WORDS) $$($(1)_SYNTH_SDC))
+
+$(BUILD)/$(1)/synth.v: $(STAMPS)/$(1)-synth.sha
+	@mkdir -p $$(@D)
+	$$(SYNTH) top=$$($(1)_DESIGN) out=$(BUILD)/$(1)/synth sdc=$$($(1)_SYNTH_SDC) $$($(1)_SYNTH_WORDS) $$($(1)_RTL) > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+	@cat $(BUILD)/$(1)/synth/counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
+
+# LAYOUT STAGES
+# Hooks for flow/layout.mk, for each LEVEL and STAGE:
+#   LEVEL_STAGE_SCRIPT  the layout script (default flow/LEVEL/STAGE.tcl)
+#   LEVEL_STAGE_INPUTS  further files whose content the stage depends on (pin files, shared scripts)
+#   LEVEL_STAGE_OUTPUT  the database that the stage writes (default build/LEVEL/STAGE.odb)
+#   LEVEL_STAGE_ENV     further NAME=VALUE settings for the script
+# A script finds its own input in INPUT (the previous stage's output, or the
+# netlist), writes OUTPUT, and reads the rest from the variables below.
+partition_VIEW_SLOW ?= $(BUILD)/partition/views/vsu_partition_slow.lib
+partition_VIEWS ?= $(BUILD)/partition/views/vsu_partition.lef $(foreach corner,slow typical fast,$(BUILD)/partition/views/vsu_partition_$(corner).lib)
+partition_BLOCK_ENV :=
+top_BLOCK_ENV = BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" BLOCK_LIBS="$(partition_VIEW_SLOW)"
+
+define layout_stage
+$(1)_$(2)_SCRIPT ?= flow/$(1)/$(2).tcl
+$(1)_$(2)_INPUTS ?= flow/setup.tcl
+$(1)_$(2)_OUTPUT ?= $(BUILD)/$(1)/$(2).odb
+$(1)_$(2)_ENV ?=
+
+$(STAMPS)/$(1)-$(2).sha: FORCE | $(3)
+	$$(call stamp_recipe,$(3) $$($(1)_$(2)_SCRIPT) $$($(1)_$(2)_INPUTS) $$($(1)_SDC) $$(if $$(filter top,$(1)),$$(partition_VIEWS)),$$(LAYOUT) $$($(1)_$(2)_ENV))
+
+$$($(1)_$(2)_OUTPUT): $(STAMPS)/$(1)-$(2).sha
+	@mkdir -p $(BUILD)/$(1)
+	@test -f $$($(1)_$(2)_SCRIPT) || { echo "missing layout script $$($(1)_$(2)_SCRIPT)"; exit 1; }
+	LEVEL=$(1) DESIGN=$$($(1)_DESIGN) BUILD_DIR=$(BUILD)/$(1) THREADS=$$(LAYOUT_THREADS) \
+	  NETLIST=$(BUILD)/$(1)/synth.v INPUT=$(3) OUTPUT=$$@ \
+	  SDC_FUNC=constraints/$$($(1)_DESIGN).func.sdc SDC_SHIFT=constraints/$$($(1)_DESIGN).shift.sdc \
+	  $$($(1)_BLOCK_ENV) $$($(1)_$(2)_ENV) \
+	  $$(LAYOUT) -log $(BUILD)/$(1)/$(2).log $$($(1)_$(2)_SCRIPT)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $$($(1)_$(2)_OUTPUT)
+endef
+
+# Each stage reads the one before it, and the floorplan reads the netlist. The
+# final stage writes the DEF that sign-off reads.
+partition_final_OUTPUT ?= $(BUILD)/partition/final.def
+top_final_OUTPUT ?= $(BUILD)/top/final.def
+$(foreach level,$(LEVELS),\
+  $(eval $(call layout_stage,$(level),floorplan,$(BUILD)/$(level)/synth.v))\
+  $(eval $(call layout_stage,$(level),place,$($(level)_floorplan_OUTPUT)))\
+  $(eval $(call layout_stage,$(level),cts,$($(level)_place_OUTPUT)))\
+  $(eval $(call layout_stage,$(level),route,$($(level)_cts_OUTPUT)))\
+  $(eval $(call layout_stage,$(level),final,$($(level)_route_OUTPUT))))
+
+# The top needs the partition's views, so its floorplan waits for them.
+$(STAMPS)/top-floorplan.sha: | $(partition_VIEWS)
+
+# HAND-OFF STAGES
+# Views (LEF and Liberty of the partition for each corner) and the merged GDS.
+# Their recipes come from flow/layout.mk as LEVEL_views_RECIPE and
+# LEVEL_gds_RECIPE, with LEVEL_views_INPUTS and LEVEL_gds_INPUTS as further inputs.
+partition_GDS ?= $(BUILD)/partition/final.gds
+top_GDS ?= $(BUILD)/top/final.gds
+top_VIEWS :=
+
+# LEVEL_VIEWS_FROM names the database that the views are written from, the
+# final one by default. A placed database lets the top start early.
+partition_VIEWS_FROM ?= $(partition_final_OUTPUT)
+top_VIEWS_FROM ?= $(top_final_OUTPUT)
+
+define handoff_stages
+$(STAMPS)/$(1)-views.sha: FORCE | $$($(1)_VIEWS_FROM)
+	$$(call stamp_recipe,$$($(1)_VIEWS_FROM) $$($(1)_SDC) $$($(1)_views_INPUTS),$$(LAYOUT))
+
+$(STAMPS)/$(1)-gds.sha: FORCE | $$($(1)_final_OUTPUT)
+	$$(call stamp_recipe,$$($(1)_final_OUTPUT) $$($(1)_gds_INPUTS),$$(LAYOUT))
+
+$(if $($(1)_VIEWS),$$($(1)_VIEWS) &: $(STAMPS)/$(1)-views.sha
+	@test -n '$$(value $(1)_views_RECIPE)' || { echo "no $(1)_views_RECIPE in flow/layout.mk"; exit 1; }
+	$$($(1)_views_RECIPE))
+
+$$($(1)_GDS): $(STAMPS)/$(1)-gds.sha
+	@test -n '$$(value $(1)_gds_RECIPE)' || { echo "no $(1)_gds_RECIPE in flow/layout.mk"; exit 1; }
+	$$($(1)_gds_RECIPE)
+
+.PHONY: views-$(1) gds-$(1)
+views-$(1): $$($(1)_VIEWS)
+gds-$(1): $$($(1)_GDS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_stages,$(level))))
+
+# SIGN-OFF
+# One whole run at a time: the partition first, since the top needs its verdict.
+.PHONY: signoff signoff-partition signoff-top
+signoff: signoff-partition signoff-top
+
+signoff-partition: $(partition_final_OUTPUT) $(partition_GDS)
+	signoff run signoff/vsu_partition.toml -j $(LAYOUT_THREADS)
+
+signoff-top: $(top_final_OUTPUT) $(top_GDS) signoff-partition
+	signoff run signoff/vsu_top.toml -j $(LAYOUT_THREADS)
+
+# EARLY CHECKS
+# Constraints and taps on the placed database where there is one, else on the netlist.
+partition_EARLY_DEF ?= $(BUILD)/partition/place.def
+top_EARLY_DEF ?= $(BUILD)/top/place.def
+early_input = $(or $(wildcard $($(1)_EARLY_DEF)),$(BUILD)/$(1)/synth.v)
+
+.PHONY: early early-partition early-top
+early: early-partition early-top
+
+early-partition: $(BUILD)/partition/synth.v
+	signoff run signoff/vsu_partition.toml --early $(call early_input,partition) --out $(BUILD)/signoff/vsu_partition.early
+
+early-top: $(BUILD)/top/synth.v
+	signoff run signoff/vsu_top.toml --early $(call early_input,top) --out $(BUILD)/signoff/vsu_top.early
+
+# EQUIVALENCE
+# The netlist that is proved is the synthesized one until the layout's final
+# netlist takes its place (LEVEL_EQUIV_NETLIST). Only a proof passes.
+partition_EQUIV_NETLIST ?= $(BUILD)/partition/synth.v
+top_EQUIV_NETLIST ?= $(BUILD)/top/synth.v
+partition_CLOCKS := clk
+top_CLOCKS := clk pclk
+partition_BOXES :=
+top_BOXES := vsu_partition
+partition_RESETS := rst_n
+top_RESETS := rst_n presetn
+
+define equiv_target
+.PHONY: equiv-$(1)
+equiv-$(1): $$($(1)_EQUIV_NETLIST)
+	$$(call equiv_recipe,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_EQUIV_NETLIST),$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,$$($(1)_CLOCKS),$$($(1)_BOXES),$$($(1)_RESETS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_target,$(level))))
+
+# TESTBENCH
+# Each run of the design file's bench, on the RTL, with the project's own model of the clock gate.
+.PHONY: bench
+bench:
+	@mkdir -p $(BUILD)/bench
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BUILD)/bench/$${run//[+=,]/_}.log; \
+	  $(SIM) --top $(BENCH_TOP) $(top_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) $${run//,/ } > $$log 2>&1 || true; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run: $$(grep -m1 'BENCH FAIL\|Error' $$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed"
+
+.PHONY: bench-signoff
+bench-signoff:
+	signoff run signoff/vsu_partition.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_partition.bench
+	signoff run signoff/vsu_top.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_top.bench
+
+# CONTINUOUS INTEGRATION
+# The checks of the source, then the flow at full size through detailed routing
+# at both levels, the early sign-off checks on the placed designs, and the proofs.
+.PHONY: ci
+ci: bench-signoff route-partition early-partition route-top early-top equiv-partition equiv-top
+
+# HOUSEKEEPING
+.PHONY: stamps clean help
+stamps:
+	@ls -l $(STAMPS)
+
+clean:
+	rm -rf $(BUILD)/partition $(BUILD)/top $(STAMPS) $(BUILD)/bench
+
+help:
+	@echo "synthesis:   make synth-partition synth-top"
+	@echo "layout:      make {floorplan,place,cts,route,final,views,gds}-{partition,top}"
+	@echo "checks:      make bench bench-signoff early ci"
+	@echo "sign-off:    make signoff (partition, then top)"

@@ -1,0 +1,67 @@
+# CLOCK
+create_clock -name clk -period $main_period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their own delays get 10% either way.
+set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# MODE
+# The layout flow may set scan_enable_free, so that shift paths get hold repair
+# together with func ones. Sign-off reads both modes with scan_en held.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  # scan_en selects shift data on every scan flop and opens the clock gates: 0 in func, 1 in shift.
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
+
+# PORT ENVIRONMENT
+# Timing views are written without the clock driver, because its delay would be counted into every arc of the view.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# BOUNDARY PORTS
+# Every port is registered at its pin on both sides of the boundary. The top's
+# side holds the spine wire from its quarter register to this pin, so it gets
+# 445 ps (60% of 741 ps). Our side keeps 296 ps for a flop, a pin buffer and
+# the 22 ps uncertainty. The same figures hold in shift, as the wires do not change.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set boundary_inputs [get_ports {rst_n tri_valid* tri_index* tri_end* drn_grant drn_credit}]
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+  lappend boundary_inputs [get_ports scan_en]
+}
+set boundary_outputs [get_ports {tri_credit* drn_request drn_request_end drn_valid drn_data* drn_last evt_close evt_stall}]
+
+set_input_delay {*}$outside -max 445 $boundary_inputs
+set_input_delay {*}$outside -min 0 $boundary_inputs
+set_output_delay {*}$outside -max 445 $boundary_outputs
+set_output_delay {*}$outside -min 0 $boundary_outputs
+
+# SCAN PORTS
+# The chain ports carry data only in shift. In func nothing outside samples or
+# drives them, so they get a nominal 10 ps there and the period is ours.
+if {$scan_enable} {
+  set scan_budget 5000
+} else {
+  set scan_budget 10
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
