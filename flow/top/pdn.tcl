@@ -1,0 +1,64 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORRIDORS
+# Temporary blockages keep the straps out of the corridors and are removed once
+# the grid is built. On M7: over each partition of the lower row up to the top
+# of the spine, where the wide buses run north and the clock drops to the
+# partitions' pins, and up the centre channel, where the clock trunk runs. On
+# M6: along the middle of the spine, where the clock runs to the column taps.
+set m6 [[$db getTech] findLayer M6]
+set m7 [[$db getTech] findLayer M7]
+proc blockage {layer x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [odb::dbObstruction_create [ord::get_db_block] $layer \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+}
+set spine_middle [expr {($spine_bottom + $upper_y) / 2.0}]
+set corridors {}
+dict for {bin inst} $partitions {
+  if {$bin < 4} {
+    set box [$inst getBBox]
+    lappend corridors [blockage $m7 [expr {[um [$box xMin]] - 0.5}] 0 [expr {[um [$box xMax]] + 0.5}] $upper_y]
+  }
+}
+lappend corridors [blockage $m7 [expr {$center_x - $channel / 2}] 0 [expr {$center_x + $channel / 2}] [expr {$spine_middle + 2.16}]]
+lappend corridors [blockage $m6 0 [expr {$spine_middle - 2.16}] $die_width [expr {$spine_middle + 2.16}]]
+
+# UNIT GRID
+# M1 rails and M2 followpins for the spine's cells, joined to M6 through M5
+# straps. M6 straps also cross every partition's M5 supply pins. M7 straps sit
+# at a tenth of the column pitch, so that a pair falls in the middle of every
+# channel. M8 and M9 carry power alone, with the supply pins on M9.
+set strap_pair [expr {2 * 0.544 + 0.096}]
+define_pdn_grid -name unit -pins M9
+add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.096 -pitch [expr {$column_pitch / 10}] \
+  -offset [expr {($channel - $strap_pair) / 2}]
+add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 8.0
+add_pdn_connect -grid unit -layers {M1 M2}
+add_pdn_connect -grid unit -layers {M2 M5}
+add_pdn_connect -grid unit -layers {M5 M6}
+add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid unit -layers {M7 M8}
+add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION GRID
+# The partitions' M5 straps are their supply pins, joined by vias to the M6
+# straps that cross them.
+define_pdn_grid -name partitions -macro -cells vsu_partition
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+foreach corridor $corridors {
+  odb::dbObstruction_destroy $corridor
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
