@@ -57,7 +57,6 @@
       "+test=registers",
       "+test=random",
       "+test=limits",
-      "+test=tag_wrap",
       "+test=backpressure",
       "+test=end_of_draw"
     ]

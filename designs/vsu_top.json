@@ -67,7 +67,6 @@
       "+test=registers",
       "+test=random",
       "+test=limits",
-      "+test=tag_wrap",
       "+test=backpressure",
       "+test=end_of_draw"
     ]

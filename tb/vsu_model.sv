@@ -45,6 +45,7 @@ package vsu_model_pkg;
     longint unsigned triangles_out;
     int unsigned largest_vertex_count;
     int unsigned errors;
+    bit trace;
 
     function new();
       set_default_splits();
@@ -154,13 +155,15 @@ package vsu_model_pkg;
       int unsigned vertex_list [$];
       bit slot_seen [BATCH_VERTICES];
       int unsigned slots_seen = 0;
-      int unsigned highest_slot = 0;
       string where;
 
       batches_checked++;
       vertices_out += header[33:24];
       triangles_out += header[43:34];
       where = $sformatf("bin %0d batch %0d (V %0d, T %0d, end %0d)", bin, number, vertices, triangles, flag);
+      if (trace)
+        $display("%0.3f ns: %s, stream draw %0d, next item of draw %0d", $realtime, where, stream_draw,
+                 pending[bin].size() != 0 ? pending[bin][0].draw : -1);
 
       // Header fields
       if (header[7:3] != 0 || header[255:45] != 0)
@@ -232,16 +235,15 @@ package vsu_model_pkg;
           if (vertex_list[slots[k]] != expected.index[k])
             fail($sformatf("%s: triangle %0d (input %0d) vertex %0d reads %h, %h expected",
                            where, j, expected.serial, k, vertex_list[slots[k]], expected.index[k]));
+          // Misses take slots in order of triangles and of index0, index1, index2
           if (!slot_seen[slots[k]]) begin
+            if (slots[k] != slots_seen)
+              fail($sformatf("%s: triangle %0d vertex %0d takes slot %0d, next new slot is %0d",
+                             where, j, k, slots[k], slots_seen));
             slot_seen[slots[k]] = 1;
             slots_seen++;
           end
-          if (slots[k] > highest_slot)
-            highest_slot = slots[k];
         end
-        // Slots are given out in order of first use, so those seen so far form a prefix.
-        if (highest_slot + 1 != slots_seen)
-          fail($sformatf("%s: triangle %0d uses slot %0d before a lower one", where, j, highest_slot));
       end
       if (slots_seen != vertices)
         fail($sformatf("%s: %0d vertex slots used by no triangle", where, vertices - slots_seen));

@@ -1,0 +1,1066 @@
+`timescale 1ns/1ps
+
+module vsu_tb;
+  import vsu_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_SPLIT_X0 = 12'h010;
+  localparam logic [11:0] ADDR_SPLIT_X1 = 12'h014;
+  localparam logic [11:0] ADDR_SPLIT_X2 = 12'h018;
+  localparam logic [11:0] ADDR_SPLIT_Y = 12'h01C;
+  localparam logic [11:0] ADDR_TRIANGLES_IN = 12'h100;
+  localparam logic [11:0] ADDR_DRAWS_IN = 12'h104;
+  localparam logic [11:0] ADDR_BATCHES_OUT = 12'h108;
+  localparam logic [11:0] ADDR_BEATS_OUT = 12'h10C;
+  localparam logic [11:0] ADDR_INPUT_STALLS = 12'h110;
+  localparam logic [11:0] ADDR_BATCH_CLOSES = 12'h114;
+  localparam logic [11:0] ADDR_ADMIT_STALLS = 12'h118;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // CLOCKS
+  real period_ns = 0.741;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         presetn = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [383:0] in_data = '0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [255:0] out_data;
+  logic         out_last;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  vsu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_last(out_last),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  vsu_model model = new();
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned errors = 0;
+  bit armed = 0;
+  longint unsigned cycle = 0;
+  longint unsigned deadline = 200000;
+  longint unsigned last_progress = 0;
+  int unsigned stuck_limit = 20000;
+
+  logic [383:0] beat_queue [$];
+  bit presented = 0;
+  int unsigned input_gap_percent = 0;
+  int ready_mode = READY_HIGH;
+  int unsigned ready_percent = 70;
+
+  logic [255:0] batch_beats [$];
+
+  // Counts since the last counter clear or main reset
+  longint unsigned count_triangles = 0;
+  longint unsigned count_draws = 0;
+  longint unsigned count_batches = 0;
+  longint unsigned count_beats = 0;
+  longint unsigned count_input_stalls = 0;
+  bit stall_count_exact = 1;
+
+  longint unsigned total_triangles = 0;
+  int unsigned probe_lanes = 0;
+  int unsigned fresh = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL: %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // INPUT DRIVER AND MONITOR
+  // A beat, once presented, is held until it is taken.
+  always @(posedge clk) begin
+    cycle++;
+    if (in_valid && in_ready) begin
+      if (armed && !rst_n)
+        fail("input beat taken while rst_n is low");
+      if (armed) begin
+        model.accept_beat(in_data);
+        for (int s = 0; s < 2; s++) begin
+          count_triangles += in_data[192*s + 160];
+          count_draws += in_data[192*s + 161];
+          total_triangles += in_data[192*s + 160];
+        end
+      end
+      last_progress = cycle;
+      void'(beat_queue.pop_front());
+      presented = 0;
+    end else if (in_valid && rst_n && armed) begin
+      count_input_stalls++;
+    end
+    if (!presented && beat_queue.size() != 0 && $urandom_range(99) >= input_gap_percent)
+      presented = 1;
+    in_valid <= presented;
+    if (presented)
+      in_data <= beat_queue[0];
+  end
+
+  // STREAM MONITOR
+  // An offered beat must stay as it is until taken. The reset is the one exception.
+  logic         held_valid = 1'b0;
+  logic [256:0] held_beat;
+
+  always @(posedge clk) begin
+    if (armed && rst_n && held_valid && !(out_valid && {out_last, out_data} == held_beat))
+      fail("stream beat withdrawn or changed before it was taken");
+    held_valid = out_valid && !out_ready && rst_n;
+    held_beat = {out_last, out_data};
+    if (out_valid && out_ready && armed) begin
+      if (!rst_n) begin
+        fail("stream beat sent while rst_n is low");
+      end else begin
+        batch_beats.push_back(out_data);
+        count_beats++;
+        last_progress = cycle;
+        if (out_last) begin
+          model.check_batch(batch_beats);
+          batch_beats.delete();
+          count_batches++;
+        end else if (batch_beats.size() > 1 + 64 + 64) begin
+          fail("batch longer than any legal batch, out_last missing");
+          batch_beats.delete();
+        end
+      end
+    end
+    case (ready_mode)
+      READY_HIGH: out_ready <= 1'b1;
+      READY_LOW: out_ready <= 1'b0;
+      default: out_ready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  // MAIN RESET
+  // Everything in flight is lost, and the stream is checked afresh from here.
+  always @(negedge rst_n) begin
+    if (armed) begin
+      model.reset();
+      model.set_default_splits();
+      batch_beats.delete();
+      count_triangles = 0;
+      count_draws = 0;
+      count_batches = 0;
+      count_beats = 0;
+      count_input_stalls = 0;
+    end
+  end
+
+  // APB HANDSHAKE DURING RESET
+  always @(posedge pclk)
+    if (armed && !presetn && psel && penable && pready)
+      fail("APB transfer completed while presetn is low");
+
+  // WATCHDOGS
+  always @(posedge clk) begin
+    if (cycle > deadline) begin
+      fail($sformatf("watchdog: run passed %0d cycles", deadline));
+      finish_run();
+    end
+    if (armed && ready_mode != READY_LOW && cycle - last_progress > stuck_limit
+        && (model.pending_count() != 0 || beat_queue.size() != 0)) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles with work pending", stuck_limit));
+      finish_run();
+    end
+  end
+
+  // APB DRIVER
+  // An access cut by presetn is dropped, as the master shares that reset.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit cut);
+    int unsigned waited = 0;
+    cut = 0;
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= data;
+    @(posedge pclk);
+    penable <= 1'b1;
+    @(posedge pclk);
+    while (!pready || !presetn) begin
+      if (!presetn) begin
+        cut = 1;
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+      @(posedge pclk);
+    end
+    read_data = prdata;
+    error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit cut;
+    apb_access(1, address, data, read_data, error, cut);
+    if (error || cut)
+      fail($sformatf("APB write to %h: pslverr %0d, cut %0d", address, error, cut));
+    case (address)
+      ADDR_SPLIT_X0: model.split_x[0] = data[15:0];
+      ADDR_SPLIT_X1: model.split_x[1] = data[15:0];
+      ADDR_SPLIT_X2: model.split_x[2] = data[15:0];
+      ADDR_SPLIT_Y: model.split_y = data[15:0];
+      ADDR_CTRL:
+        if (data[0]) begin
+          count_triangles = 0;
+          count_draws = 0;
+          count_batches = 0;
+          count_beats = 0;
+          count_input_stalls = 0;
+        end
+      default: ;
+    endcase
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data);
+    bit error;
+    bit cut;
+    apb_access(0, address, 32'h0, read_data, error, cut);
+    if (error || cut)
+      fail($sformatf("APB read of %h: pslverr %0d, cut %0d", address, error, cut));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] read_data;
+    apb_read(address, read_data);
+    if ((read_data & mask) !== (expected & mask))
+      fail($sformatf("APB read of %h gave %h, %h expected", address, read_data, expected & mask));
+  endtask
+
+  task automatic write_splits(input int unsigned x0, input int unsigned x1, input int unsigned x2, input int unsigned y);
+    apb_write(ADDR_SPLIT_X0, x0);
+    apb_write(ADDR_SPLIT_X1, x1);
+    apb_write(ADDR_SPLIT_X2, x2);
+    apb_write(ADDR_SPLIT_Y, y);
+  endtask
+
+  task automatic check_splits();
+    apb_expect(ADDR_SPLIT_X0, 32'hFFFF, model.split_x[0]);
+    apb_expect(ADDR_SPLIT_X1, 32'hFFFF, model.split_x[1]);
+    apb_expect(ADDR_SPLIT_X2, 32'hFFFF, model.split_x[2]);
+    apb_expect(ADDR_SPLIT_Y, 32'hFFFF, model.split_y);
+  endtask
+
+  // Counters at idle against the bench's own counts
+  task automatic check_counters();
+    logic [31:0] value;
+    apb_read(ADDR_TRIANGLES_IN, value);
+    if (value != 32'(count_triangles))
+      fail($sformatf("TRIANGLES_IN reads %0d, %0d accepted", value, count_triangles));
+    apb_read(ADDR_DRAWS_IN, value);
+    if (value != 32'(count_draws))
+      fail($sformatf("DRAWS_IN reads %0d, %0d accepted", value, count_draws));
+    apb_read(ADDR_BATCHES_OUT, value);
+    if (value != 32'(count_batches))
+      fail($sformatf("BATCHES_OUT reads %0d, %0d received", value, count_batches));
+    apb_read(ADDR_BEATS_OUT, value);
+    if (value != 32'(count_beats))
+      fail($sformatf("BEATS_OUT reads %0d, %0d received", value, count_beats));
+    apb_read(ADDR_BATCH_CLOSES, value);
+    if (value != 32'(count_batches))
+      fail($sformatf("BATCH_CLOSES reads %0d, %0d batches received", value, count_batches));
+    apb_read(ADDR_INPUT_STALLS, value);
+    // The counter is held in reset for the synchronizer's cycles after rst_n rises, while
+    // the bench already counts, so after a main reset only a small shortfall is allowed.
+    if (stall_count_exact ? value != 32'(count_input_stalls)
+                          : (value > 32'(count_input_stalls) || value + 8 < 32'(count_input_stalls)))
+      fail($sformatf("INPUT_STALLS reads %0d, %0d counted", value, count_input_stalls));
+    apb_read(ADDR_ADMIT_STALLS, value);
+    $display("counters: triangles %0d draws %0d batches %0d beats %0d input stalls %0d admission stalls %0d",
+             count_triangles, count_draws, count_batches, count_beats, count_input_stalls, value);
+  endtask
+
+  // STIMULUS HELPERS
+  function automatic logic [191:0] make_slot(input int unsigned a, input int unsigned b, input int unsigned c,
+                                             input int unsigned x_min, input int unsigned y_min,
+                                             input int unsigned x_max, input int unsigned y_max,
+                                             input bit end_bit);
+    logic [191:0] slot = '0;
+    slot[31:0] = a;
+    slot[63:32] = b;
+    slot[95:64] = c;
+    slot[111:96] = x_min[15:0];
+    slot[127:112] = y_min[15:0];
+    slot[143:128] = x_max[15:0];
+    slot[159:144] = y_max[15:0];
+    slot[160] = 1'b1;
+    slot[161] = end_bit;
+    slot[191:162] = 30'($urandom);
+    return slot;
+  endfunction
+
+  function automatic logic [191:0] end_slot();
+    logic [191:0] slot = empty_slot();
+    slot[161] = 1'b1;
+    return slot;
+  endfunction
+
+  // The fields of an empty slot are ignored, so they carry noise
+  function automatic logic [191:0] empty_slot();
+    logic [191:0] slot;
+    for (int k = 0; k < 6; k++)
+      slot[32*k +: 32] = $urandom;
+    slot[161:160] = 2'b00;
+    return slot;
+  endfunction
+
+  // A small box inside bin k under the reset splits
+  function automatic logic [191:0] triangle_in_bin(input int bin, input int unsigned a, input int unsigned b,
+                                                   input int unsigned c, input bit end_bit = 0);
+    int unsigned x = (bin % 4) * 1024 + 8 + (a * 37) % 1000;
+    int unsigned y = (bin / 4) * 1024 + 8 + (a * 53) % 1000;
+    return make_slot(a, b, c, x, y, x + 8, y + 8, end_bit);
+  endfunction
+
+  function automatic int unsigned fresh_index();
+    fresh++;
+    return fresh * 32'h9E37_79B1 + seed;
+  endfunction
+
+  task automatic send_beat(input logic [191:0] slot0, input logic [191:0] slot1);
+    beat_queue.push_back({slot1, slot0});
+  endtask
+
+  task automatic send_list(ref logic [191:0] list [$]);
+    for (int i = 0; i < list.size(); i += 2)
+      send_beat(list[i], i + 1 < list.size() ? list[i + 1] : empty_slot());
+    list.delete();
+  endtask
+
+  task automatic send_end();
+    send_beat(end_slot(), empty_slot());
+  endtask
+
+  // Strip-ordered grid, vertex (i, j) numbered base + j*(quads+1) + i
+  task automatic grid_mesh(ref logic [191:0] list [$], input int bin, input int unsigned base,
+                           input int quads, input int rows);
+    for (int j = 0; j < rows; j++)
+      for (int i = 0; i < quads; i++) begin
+        int unsigned v00 = base + j * (quads + 1) + i;
+        int unsigned v10 = v00 + 1;
+        int unsigned v01 = v00 + quads + 1;
+        int unsigned v11 = v01 + 1;
+        list.push_back(triangle_in_bin(bin, v00, v01, v10));
+        list.push_back(triangle_in_bin(bin, v10, v01, v11));
+      end
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (beat_queue.size() != 0 || in_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    wait_sent();
+    while (!model.idle() || batch_beats.size() != 0)
+      @(posedge clk);
+    wait_cycles(64);
+    if (out_valid)
+      fail("out_valid high with no batch due");
+  endtask
+
+  task automatic finish_run();
+    model.report_pending();
+    $display("model: %0d batches checked (%0d flagged, %0d header-only, %0d closed on vertices, %0d on triangles), largest V %0d, %0d duplicate vertices",
+             model.batches_checked, model.flagged_batches, model.header_only, model.vertex_closes,
+             model.triangle_closes, model.largest_vertex_count, model.duplicate_vertices);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d bench errors, %0d model errors", errors, model.errors);
+    $finish;
+  endtask
+
+  task automatic end_test();
+    send_end();
+    input_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    wait_idle();
+    check_counters();
+    finish_run();
+  endtask
+
+  // STARTUP
+  // Outputs are not judged until the reset has acted, because gate-level runs start from
+  // random flop contents.
+  task automatic start_unit();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(80);
+    #(period_ns * 0.3);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    armed = 1;
+    last_progress = cycle;
+    apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
+    apb_read(ADDR_ID, probe_lanes);
+    probe_lanes = probe_lanes & 32'hFF;
+    if (probe_lanes < 3 || probe_lanes > 6)
+      fail($sformatf("ID gives %0d probe lanes", probe_lanes));
+    check_splits();
+  endtask
+
+  // TESTS
+  // WORKLOAD
+  // A regular mesh of 8x8-pixel quads, 512 quads along x (pixels 0 to 4096) and 32 rows
+  // (pixels 896 to 1152), so the strips cross the three x splits and the rows move up
+  // across the y split of the reset splits (bins of 1024x1024 pixels). Vertex (i, j) sits
+  // at pixel (8i, 896 + 8j) with global index 513j + i. Quad (i, j) is one beat, T0 =
+  // (v(i,j), v(i+1,j), v(i,j+1)) in slot 0 and T1 = (v(i+1,j), v(i+1,j+1), v(i,j+1)) in
+  // slot 1, quads in rising i, strips in rising j, one draw ended on the last beat.
+  task automatic test_workload();
+    int unsigned rows = 32;
+    longint unsigned first_cycle;
+    longint unsigned last_cycle;
+    longint unsigned rate;
+    void'($value$plusargs("rows=%d", rows));
+    deadline = 100000;
+    apb_write(ADDR_CTRL, 1);
+    for (int j = 0; j < rows; j++)
+      for (int i = 0; i < 512; i++) begin
+        int unsigned v00 = 513 * j + i;
+        int unsigned v10 = v00 + 1;
+        int unsigned v01 = v00 + 513;
+        int unsigned v11 = v01 + 1;
+        int unsigned x = 8 * i;
+        int unsigned y = 896 + 8 * j;
+        send_beat(make_slot(v00, v10, v01, x, y, x + 8, y + 8, 0),
+                  make_slot(v10, v11, v01, x, y, x + 8, y + 8, (j == rows - 1) && (i == 511)));
+      end
+
+    // From the first to the last accepted beat, both included
+    while (total_triangles == 0)
+      @(posedge clk);
+    first_cycle = cycle;
+    while (beat_queue.size() != 0)
+      @(posedge clk);
+    last_cycle = cycle;
+    rate = total_triangles * 1000 / (last_cycle - first_cycle + 1);
+    wait_idle();
+    $display("FIGURE triangles_per_kcycle %0d", rate);
+    $display("FIGURE probe_lanes %0d", probe_lanes);
+    $display("FIGURE bins_per_triangle_milli %0d", model.bin_hits * 1000 / model.triangles_in);
+    $display("FIGURE vertices_per_triangle_milli %0d", model.vertices_out * 1000 / model.triangles_out);
+    if (rate < probe_lanes * 250)
+      fail($sformatf("throughput %0d triangles per 1000 cycles, goal %0d at %0d lanes", rate, probe_lanes * 250, probe_lanes));
+    check_counters();
+    finish_run();
+  endtask
+
+  // RANDOM TRAFFIC
+  // Boxes of random size anywhere in the 16-bit space, some inverted, across bins, with
+  // random ends of draw, input gaps and stream back-pressure.
+  task automatic random_traffic(input int beats, input int end_percent);
+    logic [191:0] slot [2];
+    int unsigned pool [$];
+    for (int n = 0; n < beats; n++) begin
+      for (int s = 0; s < 2; s++) begin
+        int unsigned kind = $urandom_range(99);
+        int unsigned index [3];
+        int unsigned x = $urandom_range(4200);
+        int unsigned y = $urandom_range(2200);
+        int unsigned width = ($urandom_range(9) == 0) ? $urandom_range(3000) : $urandom_range(40);
+        int unsigned height = ($urandom_range(9) == 0) ? $urandom_range(1500) : $urandom_range(40);
+        for (int k = 0; k < 3; k++) begin
+          if (pool.size() > 8 && $urandom_range(99) < 60)
+            index[k] = pool[$urandom_range(pool.size() - 1)];
+          else begin
+            index[k] = fresh_index();
+            pool.push_back(index[k]);
+            if (pool.size() > 64)
+              void'(pool.pop_front());
+          end
+        end
+        if (kind < 8)
+          slot[s] = empty_slot();
+        else if (kind < 10)
+          slot[s] = make_slot(index[0], index[1], index[2], x + 50, y + 50, x, y, 0);
+        else if (kind < 12)
+          slot[s] = make_slot(index[0], index[1], index[2], 65535 - width, 65535 - height, 65535, 65535, 0);
+        else
+          slot[s] = make_slot(index[0], index[1], index[2], x, y, x + width, y + height, 0);
+        if ($urandom_range(999) < end_percent * 10)
+          slot[s][161] = 1'b1;
+      end
+      send_beat(slot[0], slot[1]);
+    end
+  endtask
+
+  task automatic test_random();
+    deadline = 150000;
+    apb_write(ADDR_CTRL, 1);
+    input_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    random_traffic(1500, 2);
+    wait_sent();
+    ready_percent = 90;
+    random_traffic(800, 1);
+    end_test();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    deadline = 150000;
+
+    // Reset values and read-only fields
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0);
+    apb_expect(ADDR_SPLIT_X0, 32'hFFFF, 1024);
+    apb_expect(ADDR_SPLIT_X1, 32'hFFFF, 2048);
+    apb_expect(ADDR_SPLIT_X2, 32'hFFFF, 3072);
+    apb_expect(ADDR_SPLIT_Y, 32'hFFFF, 1024);
+    for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
+      apb_expect(a, 32'hFFFF_FFFF, 0);
+
+    // Every read-write field, several patterns
+    // Upper bits of the splits and of CTRL read 0
+    for (int p = 0; p < 4; p++) begin
+      pattern = (p == 0) ? 32'hAAAA_5555 : (p == 1) ? 32'h5555_AAAA : (p == 2) ? 32'hFFFF_FFFF : 32'h0000_0000;
+      write_splits(pattern, pattern ^ 32'h1, pattern ^ 32'h8000, pattern ^ 32'h0100);
+      apb_expect(ADDR_SPLIT_X0, 32'hFFFF_FFFF, pattern & 32'hFFFF);
+      apb_expect(ADDR_SPLIT_X1, 32'hFFFF_FFFF, (pattern ^ 32'h1) & 32'hFFFF);
+      apb_expect(ADDR_SPLIT_X2, 32'hFFFF_FFFF, (pattern ^ 32'h8000) & 32'hFFFF);
+      apb_expect(ADDR_SPLIT_Y, 32'hFFFF_FFFF, (pattern ^ 32'h0100) & 32'hFFFF);
+    end
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    apb_write(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
+
+    // Unmapped addresses read zero and ignore writes
+    apb_write(12'h008, 32'hFFFF_FFFF);
+    apb_write(12'h020, 32'hFFFF_FFFF);
+    apb_write(12'h11C, 32'hFFFF_FFFF);
+    apb_write(12'hFFC, 32'hFFFF_FFFF);
+    apb_expect(12'h008, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h00C, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h020, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h0FC, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h11C, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h200, 32'hFFFF_FFFF, 0);
+    apb_expect(12'hFFC, 32'hFFFF_FFFF, 0);
+
+    // Traffic under uneven splits, then counters, clear and the read-only counters
+    write_splits(700, 1500, 3900, 300);
+    check_splits();
+    input_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    random_traffic(600, 2);
+    send_end();
+    wait_idle();
+    check_counters();
+    apb_write(ADDR_TRIANGLES_IN, 32'h1234_5678);
+    apb_write(ADDR_BATCHES_OUT, 32'h1234_5678);
+    check_counters();
+    apb_write(ADDR_CTRL, 1);
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
+      apb_expect(a, 32'hFFFF_FFFF, 0);
+
+    // Splits out of order, which the binning rule still defines
+    write_splits(3000, 1000, 2000, 60000);
+    random_traffic(300, 2);
+    send_end();
+    wait_idle();
+    check_counters();
+    write_splits(1024, 2048, 3072, 1024);
+    random_traffic(300, 2);
+    end_test();
+  endtask
+
+  // BATCH LIMITS
+  task automatic test_limits();
+    logic [191:0] list [$];
+    deadline = 300000;
+    apb_write(ADDR_CTRL, 1);
+
+    // Vertex-limit closes. Pairs (a,b,c),(b,c,d) of new vertices add four a pair, and a
+    // prefix adding 0, 3, 6, 9 or 5 vertices moves the close through every alignment. With
+    // 9 and 5 the batch holds 509 vertices when a pair arrives, so the first triangle fills
+    // it and the second opens the next, across two beats (9) and within one beat (5).
+    for (int prefix = 0; prefix < 5; prefix++) begin
+      int unsigned x = fresh_index();
+      int unsigned y = fresh_index();
+      int unsigned z = fresh_index();
+      if (prefix == 4) begin
+        list.push_back(triangle_in_bin(prefix, x, y, z));
+        list.push_back(triangle_in_bin(prefix, z, fresh_index(), fresh_index()));
+      end else begin
+        for (int t = 0; t < prefix; t++)
+          list.push_back(triangle_in_bin(prefix, fresh_index(), fresh_index(), fresh_index()));
+      end
+      for (int pair = 0; pair < 300; pair++) begin
+        int unsigned a;
+        int unsigned b;
+        int unsigned c;
+        int unsigned d = fresh_index();
+        one_bank_triple(a, b, c, pair + prefix);
+        list.push_back(triangle_in_bin(prefix, a, b, c));
+        list.push_back(triangle_in_bin(prefix, b, c, d));
+      end
+      send_list(list);
+      send_end();
+    end
+    wait_sent();
+
+    // Long strips of new vertices in two bins at once, closing on the vertex limit
+    for (int row = 0; row < 2; row++) begin
+      int unsigned base_a = fresh_index() & 32'h7FFF_F000;
+      grid_mesh(list, 0, base_a, 700, 1);
+    end
+    send_list(list);
+
+    // Triangle-limit closes. A narrow grid reuses each vertex about six times, so the
+    // 513th triangle closes the batch with V near 290. A lone triangle ahead moves the
+    // close into the middle of a quad pair.
+    for (int shift = 0; shift < 2; shift++) begin
+      int bin = 4 + shift * 2;
+      if (shift == 1)
+        list.push_back(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()));
+      grid_mesh(list, bin, fresh_index() & 32'h0FFF_0000, 16, 40);
+      send_list(list);
+    end
+    send_end();
+    wait_sent();
+
+    // Lone and paired beats in turn. The number of new vertices per triangle cycles through
+    // 3, 1, 2 and 0, which walks the open vertex word through all eight alignments and the
+    // triangle word through both, with idle cycles so partial words are written through.
+    input_gap_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    begin
+      int unsigned recent [$];
+      for (int k = 0; k < 3; k++)
+        recent.push_back(fresh_index());
+      for (int n = 0; n < 1400; n++) begin
+        logic [191:0] slot [2];
+        int count = (n % 2 == 0) ? 1 : 2;
+        for (int s = 0; s < count; s++) begin
+          int unsigned index [3];
+          int new_vertices = (n * 3 + s) % 4;
+          new_vertices = (new_vertices == 0) ? 3 : (new_vertices == 3) ? 0 : new_vertices;
+          for (int k = 0; k < 3; k++)
+            index[k] = (k < new_vertices) ? fresh_index() : recent[recent.size() - 1 - k];
+          for (int k = 0; k < 3; k++)
+            if (k < new_vertices)
+              recent.push_back(index[k]);
+          while (recent.size() > 6)
+            void'(recent.pop_front());
+          slot[s] = triangle_in_bin(2, index[0], index[1], index[2]);
+        end
+        send_beat(slot[0], count == 2 ? slot[1] : empty_slot());
+      end
+    end
+    end_test();
+  endtask
+
+  // Three indices that differ in single address fields, so that several of them share a
+  // bank under a folding hash, with the pattern varied from triangle to triangle.
+  task automatic one_bank_triple(output int unsigned a, output int unsigned b, output int unsigned c, input int n);
+    int unsigned base = fresh_index() & 32'hFFF0_0000;
+    int shift = 3 * (n % 6);
+    a = base;
+    b = base + (32'h1 << (shift + 6));
+    c = base + (32'h2 << (shift + 6)) + (32'h1 << (n % 3));
+    case (n % 4)
+      0: ;
+      1: begin b = base ^ 32'h0000_0208; c = base ^ 32'h0004_1040; end
+      2: begin b = base + 64; c = base + 128; end
+      default: begin b = base + 512; c = base + 1024; end
+    endcase
+  endtask
+
+  // TAG WRAP
+  // One triangle per draw in bin 5, so partition 5 closes exactly one batch a draw and its
+  // tag comes back to the value of draw 0 at draw 8192. The marked triangle is sent in
+  // draw 0 and again from draw 8192 on, and the draws between reuse three other indices,
+  // so the entries written in draw 0 stay in the table with the tag that matches again.
+  task automatic test_tag_wrap();
+    int unsigned draws = 8200;
+    int unsigned marked [3];
+    int unsigned filler [3];
+    void'($value$plusargs("draws=%d", draws));
+    deadline = 64'(draws) * 100 + 20000;
+    foreach (marked[k]) marked[k] = fresh_index();
+    foreach (filler[k]) filler[k] = fresh_index();
+    apb_write(ADDR_CTRL, 1);
+    for (int unsigned d = 0; d < draws; d++) begin
+      bit use_marked = (d == 0) || (d >= 8192);
+      int unsigned a = use_marked ? marked[0] : filler[0];
+      int unsigned b = use_marked ? marked[1] : filler[1];
+      int unsigned c = use_marked ? marked[2] : filler[2];
+      send_beat(triangle_in_bin(5, a, b, c, 1), empty_slot());
+    end
+    end_test();
+  endtask
+
+  // BACK-PRESSURE AND FULL BUFFERS
+  task automatic test_backpressure();
+    logic [191:0] list [$];
+    logic [31:0] value;
+    deadline = 200000;
+    apb_write(ADDR_CTRL, 1);
+
+    // One bin's stream fills both buffers while out_ready is low, then it is released
+    ready_mode = READY_LOW;
+    grid_mesh(list, 2, fresh_index() & 32'h7FFF_0000, 650, 1);
+    send_list(list);
+    while (beat_queue.size() != 0 && !(in_valid && !in_ready && cycle - last_progress > 200))
+      @(posedge clk);
+    if (beat_queue.size() == 0)
+      fail("input never stalled with both buffers of bin 2 full");
+    wait_cycles(600);
+    ready_mode = READY_HIGH;
+    send_end();
+    wait_idle();
+    apb_read(ADDR_ADMIT_STALLS, value);
+    if (value == 0)
+      fail("ADMIT_STALLS did not count while both buffers were full");
+
+    // End of draw after the next triangle found both buffers full. Bin 4 takes 1025
+    // triangles with out_ready low, so the 1025th waits for a buffer, then the end arrives.
+    ready_mode = READY_LOW;
+    grid_mesh(list, 4, fresh_index() & 32'h7FFF_0000, 16, 32);
+    list.push_back(triangle_in_bin(4, fresh_index(), fresh_index(), fresh_index()));
+    send_list(list);
+    send_end();
+    wait_cycles(1200);
+    ready_mode = READY_HIGH;
+    wait_idle();
+
+    // End of draw on a full open batch with the other buffer closed: 512 + 512 triangles,
+    // then the end, which must close the second batch with its flag.
+    ready_mode = READY_LOW;
+    grid_mesh(list, 7, fresh_index() & 32'h7FFF_0000, 16, 32);
+    send_list(list);
+    send_end();
+    wait_cycles(1100);
+    ready_mode = READY_HIGH;
+    wait_idle();
+
+    // Triangle after an end of draw with no free buffer, in its three forms
+    for (int hold = 0; hold < 2; hold++) begin
+      ready_mode = hold ? READY_LOW : READY_HIGH;
+      end_without_buffer(6, 10, 0);
+      if (hold) wait_cycles(500);
+      ready_mode = READY_HIGH;
+      wait_idle();
+      ready_mode = hold ? READY_LOW : READY_HIGH;
+      end_without_buffer(1, 0, 1);
+      if (hold) wait_cycles(500);
+      ready_mode = READY_HIGH;
+      wait_idle();
+      ready_mode = hold ? READY_LOW : READY_HIGH;
+      end_without_buffer(3, 10, 2);
+      if (hold) wait_cycles(500);
+      ready_mode = READY_HIGH;
+      wait_idle();
+    end
+    end_test();
+  endtask
+
+  // The bin's buffer 0 is closed on 512 triangles and draining (or held by out_ready)
+  // while the open batch holds `open_triangles` more. Then one beat brings T0 with the
+  // end of draw and T1, the first triangle of the next draw, in the same bin.
+  //   form 0: T0 is stored and its end closes the open batch
+  //   form 1: T0 is the 513th triangle of the open batch, so its own batch is closed by the end
+  //   form 2: a second end of draw follows T0's at once, before T1
+  task automatic end_without_buffer(input int bin, input int open_triangles, input int form);
+    logic [191:0] list [$];
+    int unsigned base = fresh_index() & 32'h7FFF_0000;
+    if (form == 1)
+      grid_mesh(list, bin, base, 16, 16);
+    else
+      grid_mesh(list, bin, base, 16, 16 + (open_triangles + 31) / 32);
+    while (list.size() > 512 + open_triangles)
+      void'(list.pop_back());
+    send_list(list);
+    if (form == 2) begin
+      send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index(), 1), end_slot());
+      send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()), empty_slot());
+    end else begin
+      send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index(), 1),
+                triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()));
+    end
+    for (int t = 0; t < 6; t++)
+      list.push_back(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()));
+    send_list(list);
+    send_end();
+  endtask
+
+  // END OF DRAW
+  task automatic test_end_of_draw();
+    deadline = 150000;
+    apb_write(ADDR_CTRL, 1);
+
+    // End with every batch empty, alone and twice in a row
+    send_end();
+    wait_idle();
+    send_beat(end_slot(), end_slot());
+    send_end();
+    send_beat(empty_slot(), empty_slot());
+    send_end();
+    wait_idle();
+
+    // End on slot 0 and the next draw on slot 1, same bin, for every bin
+    for (int bin = 0; bin < 8; bin++) begin
+      for (int t = 0; t < bin + 1; t++)
+        send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()),
+                  triangle_in_bin((bin + t) % 8, fresh_index(), fresh_index(), fresh_index()));
+      send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index(), 1),
+                triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()));
+    end
+    send_end();
+    wait_idle();
+
+    // Same again with shared vertices across the end, so a hit in the table from the
+    // previous draw must not reach into the new batch
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned a = fresh_index();
+      int unsigned b = fresh_index();
+      int unsigned c = fresh_index();
+      send_beat(triangle_in_bin(bin, a, b, c), triangle_in_bin(bin, b, c, fresh_index(), 1));
+      send_beat(triangle_in_bin(bin, a, b, c, 1), triangle_in_bin(bin, c, b, a));
+    end
+
+    // End on slot 1 of a pair, end alone on slot 1 after a triangle, back-to-back ends
+    send_beat(triangle_in_bin(3, fresh_index(), fresh_index(), fresh_index()),
+              triangle_in_bin(3, fresh_index(), fresh_index(), fresh_index(), 1));
+    send_beat(triangle_in_bin(5, fresh_index(), fresh_index(), fresh_index()), end_slot());
+    send_beat(end_slot(), end_slot());
+    send_beat(triangle_in_bin(6, fresh_index(), fresh_index(), fresh_index(), 1), end_slot());
+    send_end();
+    wait_idle();
+
+    // Draw order under back-pressure. Bin 7 holds a full batch and its flagged batch of
+    // draw A while bin 4 finishes draw A early and closes a whole batch of draw B, which
+    // must wait until bin 7's flagged batch has been sent.
+    ready_mode = READY_LOW;
+    begin
+      logic [191:0] list [$];
+      grid_mesh(list, 7, fresh_index() & 32'h7FFF_0000, 16, 19);
+      send_list(list);
+      for (int bin = 0; bin < 7; bin++)
+        send_beat(triangle_in_bin(bin, fresh_index(), fresh_index(), fresh_index()), empty_slot());
+      send_end();
+      grid_mesh(list, 4, fresh_index() & 32'h7FFF_0000, 16, 34);
+      send_list(list);
+    end
+    wait_cycles(700);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    send_end();
+    wait_idle();
+
+    // Triangles that cross splits, ends under random back-pressure
+    input_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    random_traffic(600, 3);
+    end_test();
+  endtask
+
+  // MAIN RESET
+  // rst_n falls between clock edges in mid-traffic with a register access under way.
+  // Accesses during the reset end with pslverr, and the first access after it sees the
+  // reset values, while a beat waits at the input from the first cycle on.
+  task automatic test_reset_main();
+    logic [31:0] read_data;
+    bit error;
+    bit cut;
+    deadline = 150000;
+    write_splits(900, 2100, 2900, 1100);
+    apb_write(ADDR_CTRL, 1);
+    input_gap_percent = 5;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    random_traffic(1500, 1);
+    wait_cycles(800);
+    while (!(out_valid && in_valid))
+      @(posedge clk);
+
+    // Access cut by the reset
+    fork
+      apb_access(1, ADDR_SPLIT_X2, 32'd2500, read_data, error, cut);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #4.0;
+        @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b0;
+      end
+    join
+    if (!error)
+      fail("APB write cut by rst_n ended without pslverr");
+    stall_count_exact = 0;
+
+    // Accesses during the reset
+    apb_access(0, ADDR_SPLIT_X0, 32'h0, read_data, error, cut);
+    if (!error || read_data != 0)
+      fail($sformatf("APB read during rst_n: pslverr %0d prdata %h", error, read_data));
+    apb_access(1, ADDR_SPLIT_Y, 32'd777, read_data, error, cut);
+    if (!error)
+      fail("APB write during rst_n ended without pslverr");
+    if (!in_valid)
+      fail("bench: no beat waiting during the reset");
+
+    // Release 5 ns ahead of a pclk edge, between clk edges
+    @(posedge pclk);
+    #5.0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    // The APB side may take 3 pclk cycles to see the release, so this access may end with
+    // pslverr. It must never return the value from before the reset.
+    apb_access(0, ADDR_SPLIT_X0, 32'h0, read_data, error, cut);
+    if (error ? read_data != 0 : read_data[15:0] != 16'd1024)
+      fail($sformatf("first access after rst_n: pslverr %0d SPLIT_X0 %h, reset value 1024 expected", error, read_data));
+    $display("first access after rst_n: pslverr %0d prdata %h", error, read_data);
+    check_splits();
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0);
+    random_traffic(800, 1);
+    end_test();
+  endtask
+
+  // APB RESET
+  // presetn falls during an access in mid-traffic; the register values and the stream
+  // carry on, and the first access after it sees the programmed values.
+  task automatic test_reset_apb();
+    logic [31:0] read_data;
+    bit error;
+    bit cut;
+    deadline = 150000;
+    write_splits(1000, 2000, 3000, 1000);
+    apb_write(ADDR_CTRL, 1);
+    input_gap_percent = 5;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    random_traffic(1500, 1);
+    wait_cycles(800);
+
+    fork
+      apb_access(0, ADDR_SPLIT_X1, 32'h0, read_data, error, cut);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3.0;
+        presetn = 1'b0;
+      end
+    join
+    if (!cut && read_data[15:0] != 16'd2000)
+      fail($sformatf("read completed across presetn with SPLIT_X1 %h", read_data));
+
+    // The slave stays silent while presetn is low
+    repeat (6) begin
+      @(posedge pclk);
+      if (pready)
+        fail("pready high while presetn is low");
+    end
+    #2.7;
+    presetn = 1'b1;
+    apb_access(0, ADDR_SPLIT_X0, 32'h0, read_data, error, cut);
+    if (error || cut || read_data[15:0] != 16'd1000)
+      fail($sformatf("first access after presetn: pslverr %0d SPLIT_X0 %h, 1000 expected", error, read_data));
+    check_splits();
+    apb_write(12'h020, 32'h0);
+    random_traffic(500, 1);
+    end_test();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model.trace = $test$plusargs("trace");
+    $display("vsu_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    start_unit();
+    case (test_name)
+      "workload": test_workload();
+      "reset_main": test_reset_main();
+      "reset_apb": test_reset_apb();
+      "registers": test_registers();
+      "random": test_random();
+      "limits": test_limits();
+      "tag_wrap": test_tag_wrap();
+      "backpressure": test_backpressure();
+      "end_of_draw": test_end_of_draw();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
