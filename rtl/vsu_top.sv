@@ -57,12 +57,37 @@ module vsu_top
     .reset_n_out(main_running)
   );
 
-  // One register per partition in the spine, so the partitions leave reset one cycle
-  // after the top.
+  // RESET TREE
+  // The synchronized reset reaches each region of the spine through a register of its
+  // own, and each partition through a second register at its pins, so the partitions
+  // leave reset one cycle after the top's logic. Only the port gates of in_ready and
+  // out_valid take the synchronizer output directly. Large regions get more than one
+  // copy to keep the load of each small.
+  localparam int COLUMNS = PARTITIONS / 2;
+
+  logic                  input_reset_n_q;      // input stage, west end
+  logic                  registers_reset_n_q;  // handshake and event counts
+  logic [3:0]            split_reset_n_q;      // one per split register
+  logic [PARTITIONS:0]   issue_reset_n_q;
+  logic [3:0]            merger_reset_n_q;     // grant and credit control
+  logic                  output_reset_n_q;     // output FIFO, east half
+  logic [COLUMNS-1:0]    column_reset_n_q;     // spine and pin registers of each column
   logic [PARTITIONS-1:0] partition_reset_n_q;
 
   always_ff @(posedge clk) begin
-    partition_reset_n_q <= {PARTITIONS{reset_n}};
+    input_reset_n_q <= reset_n;
+    registers_reset_n_q <= reset_n;
+    split_reset_n_q <= {4{reset_n}};
+    issue_reset_n_q <= {(PARTITIONS+1){reset_n}};
+    merger_reset_n_q <= {4{reset_n}};
+    output_reset_n_q <= reset_n;
+    column_reset_n_q <= {COLUMNS{reset_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PARTITIONS; k++) begin
+      partition_reset_n_q[k] <= column_reset_n_q[k % COLUMNS];
+    end
   end
 
   // REGISTERS
@@ -107,7 +132,10 @@ module vsu_top
 
   vsu_registers u_registers (
     .clk(clk),
-    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .reset_n(registers_reset_n_q),
+    .split_reset_n(split_reset_n_q),
+    .column_reset_n(column_reset_n_q),
     .request(request),
     .request_address(request_address),
     .request_write(request_write),
@@ -136,12 +164,13 @@ module vsu_top
 
   logic [PARTITIONS-1:0][1:0]            part_tri_credit;
   logic [PARTITIONS-1:0][SLOTS-1:0]      part_tri_valid;
-  logic [PARTITIONS/2-1:0][SLOTS*96-1:0] column_index;
-  logic [PARTITIONS/2-1:0][SLOTS-1:0]    column_end;
+  logic [COLUMNS-1:0][SLOTS*96-1:0]      column_index;
+  logic [COLUMNS-1:0][SLOTS-1:0]         column_end;
 
   vsu_input_stage u_input_stage (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(input_reset_n_q),
+    .port_reset_n(reset_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -162,7 +191,8 @@ module vsu_top
 
   vsu_issue u_issue (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(issue_reset_n_q),
+    .column_reset_n(column_reset_n_q),
     .scan_en(scan_en),
     .pair_valid(pair_valid),
     .pair_end(pair_end),
@@ -364,7 +394,8 @@ module vsu_top
 
   vsu_merger u_merger (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(merger_reset_n_q),
+    .column_reset_n(column_reset_n_q),
     .scan_en(scan_en),
     .drn_request(part_drn_request),
     .drn_request_end(part_drn_request_end),
@@ -381,7 +412,8 @@ module vsu_top
 
   vsu_output_fifo u_output_fifo (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(output_reset_n_q),
+    .port_reset_n(reset_n),
     .scan_en(scan_en),
     .write_valid(beat_valid),
     .write_data(beat_data),
