@@ -59,3 +59,11 @@ printf '%s\n' \
   $(if $(word 2,$(6)),"control_rule: off") > $(5)/job.yaml
 cd "$$(realpath $(5))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1 && status=0 || status=$$?; tail -5 equiv.log; exit $$status; }
 endef
+
+# PRESENCE
+# CI calls this first, so that a missing tool fails at once and by name.
+.PHONY: tools-present
+tools-present:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
