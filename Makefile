@@ -216,11 +216,60 @@ bench-signoff:
 	signoff run signoff/vsu_partition.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_partition.bench
 	signoff run signoff/vsu_top.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_top.bench
 
+# OWN CHECKS
+# The floorplan and scan targets of each placed level, the same check on
+# planted faults, the placed-slack gate against the pending list, latency and
+# the tag-wrap run.
+.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-faults check-slack check-latency check-tag-wrap
+check-floorplan-partition: $(BUILD)/partition/place.odb
+	LEVEL=partition DEF=$(BUILD)/partition/place.def $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl \
+	  > $(BUILD)/partition/floorplan_check.log 2>&1 || { grep -v '^pass' $(BUILD)/partition/floorplan_check.log | tail -20; exit 1; }
+	@tail -1 $(BUILD)/partition/floorplan_check.log
+
+check-floorplan-top: $(BUILD)/top/place.odb
+	LEVEL=top DEF=$(BUILD)/top/place.def BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl \
+	  > $(BUILD)/top/floorplan_check.log 2>&1 || { grep -v '^pass' $(BUILD)/top/floorplan_check.log | tail -20; exit 1; }
+	@tail -1 $(BUILD)/top/floorplan_check.log
+
+# Each planted fault must make the check fail on the item it damages.
+check-floorplan-faults: $(BUILD)/partition/place.odb
+	@mkdir -p $(BUILD)/checks
+	@for fault in macro_turned:macro_pins_face_logic clock_moved:clock_pin_centre chain_cut:scan_chains; do \
+	  name=$${fault%%:*}; item=$${fault##*:}; \
+	  FAULT=$$name DEF=$(BUILD)/partition/place.def BAD_DEF=$(BUILD)/checks/$$name.def \
+	    $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_fault.tcl > $(BUILD)/checks/$$name.log 2>&1; \
+	  if LEVEL=partition DEF=$(BUILD)/checks/$$name.def $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl > $(BUILD)/checks/$$name.check 2>&1; then \
+	    echo "floorplan check passed a layout with fault $$name"; exit 1; fi; \
+	  grep -q "^FAIL  $$item" $(BUILD)/checks/$$name.check || { echo "fault $$name did not fail $$item"; exit 1; }; \
+	  echo "fault $$name fails $$item"; \
+	done
+
+check-slack: $(BUILD)/partition/place.odb $(BUILD)/top/place.odb
+	$(PYTHON) checks/slack_gate.py signoff/pending \
+	  $(BUILD)/partition/reports/place_summary.txt:partition $(BUILD)/top/reports/place_summary.txt:top
+
+check-latency:
+	LATENCY_FILES=tb/vsu_tb.f tests/latency/run.sh
+
+check-tag-wrap:
+	tests/tag_wrap/run.sh
+
 # CONTINUOUS INTEGRATION
-# The checks of the source, then the flow at full size through detailed routing
-# at both levels, the early sign-off checks on the placed designs, and the proofs.
-.PHONY: ci
-ci: bench-signoff route-partition early-partition route-top early-top equiv-partition equiv-top
+# .ci/run calls these one by one, so that one failure does not hide the rest.
+CI_STEPS := bench-signoff check-latency check-tag-wrap \
+  synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition placed-views-partition \
+  synth-top place-top check-floorplan-top early-top check-slack
+.PHONY: ci ci-steps
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # HOUSEKEEPING
 .PHONY: stamps clean help

@@ -54,14 +54,15 @@ set_output_delay {*}$outside -max 445 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # SCAN PORTS
-# The chain ports carry data only in shift. In func nothing outside samples or
-# drives them, so they get a nominal 10 ps there and the period is ours.
-if {$scan_enable} {
-  set scan_budget 5000
-} else {
-  set scan_budget 10
-}
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
+# The chain ports get the shift budget in both modes, since the pins and
+# wires are the same.
+set_input_delay {*}$outside -max 5000 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+if {!$scan_enable} {
+  # In func the chain ports carry nothing: the tester drives scan_in and reads scan_out only in shift, so their paths are false here.
+  set_false_path -from [get_ports scan_in]
+  # The same holds for the chain output, which no receiver samples outside shift.
+  set_false_path -to [get_ports scan_out]
+}

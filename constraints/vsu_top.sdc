@@ -86,20 +86,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN PORTS
 # Chains 0 to 7 run on clk and chain 8 holds the pclk flops. The chain ports
-# carry data only in shift. In func nothing outside samples or drives them, so
-# they get a nominal 10 ps there.
-if {$scan_enable} {
-  set scan_budget 5000
-} else {
-  set scan_budget 10
-}
+# get the shift budget in both modes, since the pins and wires are the same.
 set scan_main_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_main_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$outside -max $scan_budget $scan_main_in
+set_input_delay {*}$outside -max 5000 $scan_main_in
 set_input_delay {*}$outside -min 0 $scan_main_in
-set_output_delay {*}$outside -max $scan_budget $scan_main_out
+set_output_delay {*}$outside -max 5000 $scan_main_out
 set_output_delay {*}$outside -min 0 $scan_main_out
-set_input_delay {*}$outside_apb -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$outside_apb -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$outside_apb -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$outside_apb -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$outside_apb -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[8]}]
+if {!$scan_enable} {
+  # In func the chain ports carry nothing: the tester drives scan_in and reads scan_out only in shift, so their paths are false here.
+  set_false_path -from [get_ports scan_in*]
+  # The same holds for the chain outputs, which no receiver samples outside shift.
+  set_false_path -to [get_ports scan_out*]
+}

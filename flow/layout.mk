@@ -4,18 +4,20 @@
 # same session, and saves the database before them.
 OPENROAD ?= openroad
 
-partition_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/partition/scan_swap.tcl flow/partition/pdn.tcl
-partition_place_INPUTS = flow/setup.tcl
+partition_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/partition/pdn.tcl
+partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl
 
 top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt
-top_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/top/pdn.tcl $(top_PIN_FILES)
-top_place_INPUTS = flow/setup.tcl
+top_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/top/pdn.tcl $(top_PIN_FILES)
+top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl
 
 # PARTITION VIEWS
 # Abstract LEF and a Liberty model for each corner, each in a session of its
 # own with that corner alone. The hand-off views come from the final database;
 # the placed views let the top start before the partition is routed, and its
-# figures that rest on them are estimates.
+# figures that rest on them are estimates. The partition has no clock-tree or
+# routing stage yet, so its views come from the placed database.
+partition_VIEWS_FROM = build/partition/place.odb
 partition_VIEWS = build/partition/views/vsu_partition.lef \
   $(foreach corner,slow typical fast,build/partition/views/vsu_partition_$(corner).lib)
 partition_views_INPUTS = flow/setup.tcl flow/partition/views.tcl
@@ -28,20 +30,36 @@ for corner in slow typical fast; do \
     $(LAYOUT) -log build/partition/views_$$corner.log flow/partition/views.tcl || exit 1; \
 done
 endef
-partition_views_RECIPE = $(call run_partition_views,$(partition_final_OUTPUT))
+partition_views_RECIPE = $(call run_partition_views,$(partition_VIEWS_FROM))
 
 .PHONY: placed-views-partition
 placed-views-partition: build/partition/place.odb
 	$(call run_partition_views,build/partition/place.odb)
 
 # PICTURES
-# Drawn by OpenROAD's own viewer from the placed DEF, off screen.
+# Drawn by OpenROAD's own viewer from the placed DEF, off screen, at a scale
+# at which the cells show, then scaled down and cut to 64 colours to stay
+# small. The congestion pictures add the global-route trial's crowded places
+# and overflowing gcell edges in red.
+define draw_picture
+DEF=build/$(1)/place.def IMAGE=build/$(1)/$(2)_full.png $(3) $(if $(filter top,$(1)),BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))") \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/$(1)/$(2)_picture.log 2>&1
+convert build/$(1)/$(2)_full.png $(if $(3),-draw "$$(cat build/$(1)/$(2)_full.png.draw)") -resize $(4)x -colors 64 build/$(1)/$(2).png
+rm -f build/$(1)/$(2)_full.png build/$(1)/$(2)_full.png.draw
+endef
+route_reports = CROWDED="build/$(1)/reports/route_crowded.rpt build/$(1)/reports/route_overflow.rpt"
+
 build/partition/place.png: build/partition/place.odb flow/picture.tcl
-	DEF=build/partition/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/partition/picture.log 2>&1
+	$(call draw_picture,partition,place,,1000)
+
+build/partition/congestion.png: build/partition/place.odb flow/picture.tcl
+	$(call draw_picture,partition,congestion,$(call route_reports,partition),1000)
 
 build/top/place.png: build/top/place.odb flow/picture.tcl
-	DEF=build/top/place.def IMAGE=$@ BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/picture.tcl > build/top/picture.log 2>&1
+	$(call draw_picture,top,place,,1400)
+
+build/top/congestion.png: build/top/place.odb flow/picture.tcl
+	$(call draw_picture,top,congestion,$(call route_reports,top),1400)
 
 .PHONY: pictures
-pictures: build/partition/place.png build/top/place.png
+pictures: $(foreach level,partition top,build/$(level)/place.png build/$(level)/congestion.png)

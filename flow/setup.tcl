@@ -62,6 +62,16 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Placement blockage that lets cells fill at most density percent of its box
+proc partial_blockage {x0 y0 x1 y1 density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $density
+  return $blockage
+}
+
 # Removes a cell whose outputs drive nothing, and then the cells before it that
 # drove only this one, such as the tie cells of a constant that was replaced.
 proc remove_if_unloaded {inst} {
@@ -91,4 +101,21 @@ proc remove_if_unloaded {inst} {
       remove_if_unloaded [$driver getInst]
     }
   }
+}
+
+# Share of the standard cells that are SLVT, in percent
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 }

@@ -32,13 +32,6 @@ name = ["tri_credit", "drn_request", "drn_request_end", "drn_valid", "drn_data",
 modes = ["func", "shift"]
 output_ns = [0.0, 0.445]
 
-# The chain ports carry data only in shift, so nothing outside samples or drives them in func.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 0.010]
-output_ns = [0.0, 0.010]
-
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]

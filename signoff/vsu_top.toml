@@ -18,13 +18,6 @@ sdc = ["constraints/vsu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vsu_top.shift.sdc"]
 
-# The chain ports carry data only in shift, so nothing outside samples or drives them in func.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 0.010]
-output_ns = [0.0, 0.010]
-
 [[macro]]
 name = "vsu_partition"
 lef = "$views/vsu_partition.lef"

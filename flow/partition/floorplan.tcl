@@ -153,20 +153,57 @@ place_at [lindex $triangle_buffers 1] $east_triangle_x $triangle_y R0
 
 # Table banks along the south edge in facing pairs, pins into the channel
 # between the two banks of a pair, backs of neighbouring pairs a halo apart.
-# Space left over goes evenly to the channels that pins face.
+# Space left over goes to the channels that pins face, in proportion to the
+# live pins that each one serves. A vertex buffer's 512 data pins stand at
+# every M4 track, so its channel gets more than a bank pair's.
 set bank_width [um [$bank_master getWidth]]
 set span_left [expr {$core_left + $vertex_width}]
 set span_right $east_vertex_x
 set fixed [expr {2 * $vertex_channel + $bank_pairs * $bank_channel + ($bank_pairs - 1) * 2 * $halo_x + [llength $table_banks] * $bank_width}]
-set spare [expr {(($span_right - $span_left) - $fixed) / ($bank_pairs + 2)}]
-set x [expr {$span_left + $vertex_channel + $spare}]
+set vertex_pins [live_pins $vertex_buffers 0]
+set pair_pins [expr {2 * [live_pins $table_banks 0]}]
+set spare [expr {($span_right - $span_left) - $fixed}]
+set pin_total [expr {2 * $vertex_pins + $bank_pairs * $pair_pins}]
+set vertex_spare [expr {$spare * $vertex_pins / double($pin_total)}]
+set pair_spare [expr {$spare * $pair_pins / double($pin_total)}]
+puts [format "channels: %.1f um spare, %.1f um to each vertex buffer (%d pins), %.1f um to each bank pair (%d pins)" \
+  $spare $vertex_spare $vertex_pins $pair_spare $pair_pins]
+set x [expr {$span_left + $vertex_channel + $vertex_spare}]
 for {set pair 0} {$pair < $bank_pairs} {incr pair} {
   set west_x [expr {floor($x / $x_grid) * $x_grid}]
-  set east_x [snap_up [expr {$west_x + $bank_width + $bank_channel + $spare}] $x_grid]
+  set east_x [snap_up [expr {$west_x + $bank_width + $bank_channel + $pair_spare}] $x_grid]
   place_at [lindex $table_banks [expr {2 * $pair}]] $west_x $core_bottom MY
   place_at [lindex $table_banks [expr {2 * $pair + 1}]] $east_x $core_bottom R0
   set x [expr {$east_x + $bank_width + 2 * $halo_x}]
 }
+set bank_top [expr {$core_bottom + [um [$bank_master getHeight]]}]
+set first_bank [lindex [lsort -real [lmap bank $table_banks {um [[$bank getBBox] xMin]}]] 0]
+set last_bank [lindex [lsort -real [lmap bank $table_banks {um [[$bank getBBox] xMax]}]] end]
+
+# CHANNEL MOUTHS
+# Every wire of a pin channel leaves it northward past the tops of the banks,
+# since the macros close M2 to M4, and most turn at the banks' top corners
+# toward the probe logic. Partial blockages hold the cell density low in a
+# band over the whole row of banks, and in each vertex buffer's channel up to
+# the buffer's top, so that these wires find free tracks there. The placement
+# stage removes them after global placement, because the endcaps of the rows
+# cut by the macros lie in them and legalization would fail on those.
+set mouth_depth 5.4
+set mouth_density 40
+partial_blockage [expr {$first_bank - $halo_x}] $bank_top [expr {$last_bank + $halo_x}] [expr {$bank_top + $mouth_depth}] $mouth_density
+
+# In the vertex buffer's channel the band starts above its read-data pins, at
+# the foot of its write-data pins, whose wires fill the channel's upper part.
+set read_top 0
+foreach mterm [$vertex_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+    set read_top [expr {max($read_top, [um [[$mterm getBBox] yMax]])}]
+  }
+}
+set pocket_bottom [expr {$core_bottom + $read_top + $halo_y}]
+set vertex_top [expr {$core_bottom + [um [$vertex_master getHeight]]}]
+partial_blockage [expr {$span_left + $halo_x}] $pocket_bottom [expr {$first_bank - $halo_x}] [expr {$vertex_top + $mouth_depth}] $mouth_density
+partial_blockage [expr {$last_bank + $halo_x}] $pocket_bottom [expr {$span_right - $halo_x}] [expr {$vertex_top + $mouth_depth}] $mouth_density
 
 # ROWS, TAPS AND KEEP-OUTS
 tapcell -distance 25 \
@@ -200,6 +237,6 @@ place_pin_row $east_ports M5 north [expr {$center + $pin_gap}] [expr {$core_righ
 
 write_db $::env(BUILD_DIR)/floorplan_macros.odb
 
-source $flow_dir/partition/scan_swap.tcl
+source $flow_dir/scan_swap.tcl
 source $flow_dir/partition/pdn.tcl
 write_db $::env(OUTPUT)

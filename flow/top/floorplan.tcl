@@ -112,7 +112,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SPINE EDGES
+# Every partition port lands on M5 along the spine edge, two to four pins a
+# micron, and turns there onto the spine's horizontal layers. Partial
+# blockages keep the cell density low in a band along both edges of the
+# spine, so that these turns find free tracks. The placement stage removes
+# them after global placement, as the endcaps of the spine's rows lie in them.
+set edge_band 2.16
+set edge_density 30
+partial_blockage 0 $spine_bottom $die_width [expr {$spine_bottom + $edge_band}] $edge_density
+partial_blockage 0 [expr {$upper_y - $edge_band}] $die_width $upper_y $edge_density
+
 write_db $::env(BUILD_DIR)/floorplan_partitions.odb
 
+source $flow_dir/scan_swap.tcl
 source $flow_dir/top/pdn.tcl
 write_db $::env(OUTPUT)

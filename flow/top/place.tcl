@@ -9,14 +9,73 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
 # The partitions are fixed blocks; the top's own cells go to the spine and the
-# channels.
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# channels. They fill about a seventh of the spine, so a target of 0.50 spreads
+# the clumps around the merger and the output FIFO without pulling logic far
+# from its pins.
+global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+
+# The floorplan's partial blockages guide global placement alone.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# SCAN CHAINS
+# Chain 8 holds every pclk flop. Chains 0 to 7 each run through a segment of
+# the top's clk flops and then into partition k. The clk flops are cut from
+# west to east into four groups of equal count, one a column, and each group
+# into a lower and an upper half for the two rows. A segment ends in the band
+# nearest to its partition. The flops crowd the east half of the spine, so
+# the western segments reach past their own column.
+source $flow_dir/scan_stitch.tcl
+set block [ord::get_db_block]
+set apb_flops {}
+foreach pin [all_registers -clock pclk -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend apb_flops $inst
+  }
+}
+set main_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $apb_flops} {
+    lappend main_flops [list [lindex [$inst getOrigin] 0] [lindex [$inst getOrigin] 1] $inst]
+  }
+}
+set main_flops [lsort -integer -index 0 $main_flops]
+set count [llength $main_flops]
+for {set column 0} {$column < 4} {incr column} {
+  set group [lrange $main_flops [expr {$column * $count / 4}] [expr {($column + 1) * $count / 4 - 1}]]
+  set group [lsort -integer -index 1 $group]
+  set half [expr {[llength $group] / 2}]
+  dict set segments $column [lmap entry [lrange $group 0 [expr {$half - 1}]] {lindex $entry 2}]
+  dict set segments [expr {$column + 4}] [lmap entry [lrange $group $half end] {lindex $entry 2}]
+}
+for {set bin 0} {$bin < 8} {incr bin} {
+  set partition [$block findInst u_part_$bin]
+  set partition_input [$partition findITerm scan_in]
+  set head [$partition_input getNet]
+  set chain [snake_order [dict get $segments $bin] 10.0 [expr {$bin < 4}]]
+  $partition_input disconnect
+  $partition_input connect [stitch_flops $head $chain]
+  puts "scan chain $bin: [llength $chain] top flops, then u_part_$bin"
+}
+set chain [snake_order $apb_flops 10.0 0]
+drive_scan_port {scan_out[8]} [stitch_flops [[$block findBTerm {scan_in[8]}] getNet] $chain] [lindex $chain end]
+remove_scan_tie
+puts "scan chain 8: [llength $chain] pclk flops"
+global_connect
 
 # ELECTRICAL REPAIR
+# Slew, capacitance and fanout, scan_en's tree among them
 estimate_parasitics -placement
 repair_design
 
 # LEGAL PLACES
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -39,8 +98,11 @@ puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $summary [format "slvt_share_pct %.1f" [slvt_share]]
 close $summary
 
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v
+
+source $flow_dir/route_trial.tcl
