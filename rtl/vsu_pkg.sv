@@ -2,7 +2,7 @@
 package vsu_pkg;
 
   // SIZING
-  localparam int PROBE_LANES = 6;
+  localparam int PROBE_LANES = 3;
   localparam int TABLE_BANKS = 2 ** $clog2(PROBE_LANES + 1);
   localparam int BANK_BITS = $clog2(TABLE_BANKS);
 
