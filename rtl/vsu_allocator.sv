@@ -73,7 +73,8 @@ module vsu_allocator
   logic [1:0]               flight_source [D][3];       // vertex of the leader
   logic [SLOT_BITS-1:0]     flight_slot [D][3];
   logic [SLOT_BITS-1:0]     recent_slot [RECENT][3];
-  logic [D-1:0]             head;                       // one-hot
+  logic [D-1:0]             head;                       // one-hot, selects the fields
+  logic [D-1:0]             head_state;                 // copy of head, selects the flags
 
   // BATCH LIMITS
   // The limit flags are registered with the counts, formed for every count that
@@ -84,15 +85,16 @@ module vsu_allocator
 
   // HEAD ENTRIES
   // The head is one-hot, and the state that decides a close is formed for every
-  // entry before the head select, to keep the allocation within one cycle.
+  // entry before the head select, to keep the allocation within one cycle. The
+  // flags are selected by their own copy of the head, which keeps the fanout of
+  // the wide field selects off the take.
   logic [D-1:0]             head_select [2];
   logic [D-1:0]             entry_ready;
   logic [D-1:0]             entry_over;
   logic [2:0]               entry_miss [D];
   logic [1:0]               entry_misses [D];
-  logic [1:0]               ready;
+  logic                     ready;
   logic [1:0]               is_triangle;
-  logic [1:0]               has_end;
   logic [1:0]               stale;
   logic                     over_limit;
   logic [2:0]               fresh_miss [2];
@@ -107,13 +109,12 @@ module vsu_allocator
       end
       entry_over[e] = triangles_full | ~fits[entry_misses[e]];
     end
-    head_select[0] = head;
-    head_select[1] = {head[D-2:0], head[D-1]};
+    head_select[0] = head_state;
+    head_select[1] = {head_state[D-2:0], head_state[D-1]};
     over_limit = |(head_select[0] & entry_over);
+    ready = |(head_select[0] & entry_ready);
     for (int t = 0; t < 2; t++) begin
-      ready[t] = |(head_select[t] & entry_ready);
       is_triangle[t] = |(head_select[t] & flight_triangle);
-      has_end[t] = |(head_select[t] & flight_end);
       stale[t] = |(head_select[t] & flight_stale);
       fresh_miss[t] = '0;
       for (int e = 0; e < D; e++) begin
@@ -133,7 +134,11 @@ module vsu_allocator
   logic [BANK_BITS-1:0]     new_bank [6];
   logic [ENTRY_BITS-1:0]    new_address [6];
 
+  logic [D-1:0]             field_select [2];
+
   always_comb begin
+    field_select[0] = head;
+    field_select[1] = {head[D-2:0], head[D-1]};
     for (int t = 0; t < 2; t++) begin
       head_follow[t] = '0;
       for (int k = 0; k < 3; k++) begin
@@ -145,7 +150,7 @@ module vsu_allocator
         new_address[3*t+k] = '0;
       end
       for (int e = 0; e < D; e++) begin
-        if (head_select[t][e]) begin
+        if (field_select[t][e]) begin
           head_follow[t] = head_follow[t] | flight_follow[e];
           for (int k = 0; k < 3; k++) begin
             head_distance[t][k] = head_distance[t][k] | flight_distance[e][k];
@@ -159,6 +164,42 @@ module vsu_allocator
       end
     end
   end
+
+  // TAKE
+  // Two triangles a cycle, but the second waits near the batch limits and in a
+  // cycle that closes, because alloc_close comes ahead of both triangles. The
+  // decision is formed twice, the second time from its own copy of the head for
+  // the head and recent slot updates, to split the fanout of the take.
+  function automatic logic [2:0] decide(logic [D-1:0] first);
+    logic [D-1:0] second;
+    logic [1:0]   choice;
+    logic         choice_end;
+    logic         closing;
+    second = {first[D-2:0], first[D-1]};
+    closing = |(first & entry_ready) & |(first & flight_triangle) & fill_open & |(first & entry_over);
+    choice = 2'd0;
+    choice_end = 1'b0;
+    if (fill_open && |(first & entry_ready)) begin
+      choice = 2'd1;
+      if (!(|(first & flight_triangle))) begin
+        choice_end = 1'b1;
+      end else if (|(first & flight_end)) begin
+        choice_end = 1'b1;
+      end else if (|(second & entry_ready) && !(|(second & flight_triangle))) begin
+        choice = 2'd2;
+        choice_end = 1'b1;
+      end else if (|(second & entry_ready) && !closing && pair_room) begin
+        choice = 2'd2;
+        choice_end = |(second & flight_end);
+      end
+    end
+    return {choice_end, choice};
+  endfunction
+
+  logic [D-1:0] head_shift;                             // copy of head for the updates
+  logic [1:0]   shift_take;
+
+  assign shift_take = 2'(decide(head_shift));
 
   // SLOT RESOLUTION
   // Every triangle that was in flight when its own batch closed, the closing one
@@ -185,28 +226,10 @@ module vsu_allocator
   end
 
   always_comb begin
-    close = ready[0] & is_triangle[0] & fill_open & over_limit;
+    close = ready & is_triangle[0] & fill_open & over_limit;
     all_new[0] = stale[0] | close;
     all_new[1] = stale[1];
-
-    // Two triangles a cycle, but the second waits near the batch limits and in a
-    // cycle that closes, because alloc_close comes ahead of both triangles.
-    take = 2'd0;
-    take_end = 1'b0;
-    if (fill_open && ready[0]) begin
-      take = 2'd1;
-      if (!is_triangle[0]) begin
-        take_end = 1'b1;
-      end else if (has_end[0]) begin
-        take_end = 1'b1;
-      end else if (ready[1] && !is_triangle[1]) begin
-        take = 2'd2;
-        take_end = 1'b1;
-      end else if (ready[1] && !close && pair_room) begin
-        take = 2'd2;
-        take_end = has_end[1];
-      end
-    end
+    {take_end, take} = decide(head_state);
 
     for (int t = 0; t < 2; t++) begin
       for (int k = 0; k < 3; k++) begin
@@ -334,17 +357,31 @@ module vsu_allocator
 
   // TABLE WRITE-BACK
   // A bank takes one write a cycle, so a second new vertex for the same bank is
-  // dropped. The table then misses it later, which costs a duplicate only.
+  // dropped. The table then misses it later, which costs a duplicate only. The
+  // vertex for each bank is chosen within each triangle before the take is
+  // known, and the take only enables the write. The second triangle is taken
+  // only with the first, so the first one's vertex wins.
+  logic [5:0]               may_be_new;
+  logic [1:0]               found [TABLE_BANKS];
+  logic [2:0]               chosen [TABLE_BANKS][2];
+  logic [1:0]               triangle_taken;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= '0;
-    end else begin
-      for (int b = 0; b < TABLE_BANKS; b++) begin
-        write_valid[b] <= 1'b0;
-        for (int p = 5; p >= 0; p--) begin
-          if (is_new[p] && new_bank[p] == BANK_BITS'(b)) begin
-            write_valid[b] <= 1'b1;
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        may_be_new[3*t+k] = all_new[t] | fresh_miss[t][k];
+      end
+    end
+    triangle_taken[0] = take != 2'd0 && is_triangle[0];
+    triangle_taken[1] = take == 2'd2 && is_triangle[1];
+    for (int b = 0; b < TABLE_BANKS; b++) begin
+      for (int t = 0; t < 2; t++) begin
+        found[b][t] = 1'b0;
+        chosen[b][t] = 3'(3 * t);
+        for (int k = 2; k >= 0; k--) begin
+          if (may_be_new[3*t+k] && new_bank[3*t+k] == BANK_BITS'(b)) begin
+            found[b][t] = 1'b1;
+            chosen[b][t] = 3'(3 * t + k);
           end
         end
       end
@@ -352,9 +389,19 @@ module vsu_allocator
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      for (int b = 0; b < TABLE_BANKS; b++) begin
+        write_valid[b] <= (triangle_taken[0] & found[b][0]) | (triangle_taken[1] & found[b][1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < TABLE_BANKS; b++) begin
-      for (int p = 5; p >= 0; p--) begin
-        if (is_new[p] && new_bank[p] == BANK_BITS'(b)) begin
+      for (int p = 0; p < 6; p++) begin
+        if ((found[b][0] && chosen[b][0] == 3'(p)) || (!found[b][0] && chosen[b][1] == 3'(p))) begin
           write_address[ENTRY_BITS*b +: ENTRY_BITS] <= new_address[p];
           write_data[64*b +: 64] <= {9'd0, slot[p], 1'b1, write_tag, new_index[p]};
         end
@@ -412,13 +459,19 @@ module vsu_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= D'(1);
+      head_state <= D'(1);
+      head_shift <= D'(1);
       flight_valid <= '0;
       flight_left <= '0;
     end else begin
-      if (take == 2'd1) begin
+      if (shift_take == 2'd1) begin
         head <= {head[D-2:0], head[D-1]};
-      end else if (take == 2'd2) begin
+        head_state <= {head_state[D-2:0], head_state[D-1]};
+        head_shift <= {head_shift[D-2:0], head_shift[D-1]};
+      end else if (shift_take == 2'd2) begin
         head <= {head[D-3:0], head[D-1:D-2]};
+        head_state <= {head_state[D-3:0], head_state[D-1:D-2]};
+        head_shift <= {head_shift[D-3:0], head_shift[D-1:D-2]};
       end
       for (int e = 0; e < D; e++) begin
         for (int t = 0; t < 2; t++) begin
@@ -530,14 +583,14 @@ module vsu_allocator
 
   // RECENT SLOTS
   always_ff @(posedge clk) begin
-    if (take == 2'd1) begin
+    if (shift_take == 2'd1) begin
       for (int k = 0; k < 3; k++) begin
         recent_slot[0][k] <= slot[k];
       end
       for (int r = 1; r < RECENT; r++) begin
         recent_slot[r] <= recent_slot[r-1];
       end
-    end else if (take == 2'd2) begin
+    end else if (shift_take == 2'd2) begin
       for (int k = 0; k < 3; k++) begin
         recent_slot[0][k] <= slot[3+k];
         recent_slot[1][k] <= slot[k];

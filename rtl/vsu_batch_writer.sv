@@ -90,6 +90,7 @@ module vsu_batch_writer
   logic [COUNT_BITS-1:0]  triangle_base_count;
   logic [1:0]             triangle_add;
   logic [2:0]             fill_vertex_offset_q;    // vertex count of the fill batch, modulo 8
+  logic [2:0]             lane_offset_q [VERTEX_LANES];  // copies of it, one per lane, to split the fanout
   logic                   fill_triangle_offset_q;
   logic                   vertex_items;
   logic                   triangle_items;
@@ -201,7 +202,6 @@ module vsu_batch_writer
   assign vertex_reach = {1'b0, vertex_offset} + {1'b0, alloc_vertex_count};
   assign vertex_fills = vertex_reach >= 4'd8;
   assign vertex_spills = vertex_reach > 4'd8;
-  assign vertex_base_word = (vertex_offset == 3'd0) ? '0 : vertex_stage_q;
   assign vertex_current_address = vertex_base_count[VERTEX_ADDRESS_BITS+2:3];
 
   always_comb begin
@@ -215,16 +215,19 @@ module vsu_batch_writer
 
   always_comb begin
     for (int lane = 0; lane < VERTEX_LANES; lane++) begin
+      logic [2:0] lane_offset;
       logic [2:0] source;
       logic       hit;
-      source = 3'(lane) - vertex_offset;
+      lane_offset = alloc_close ? 3'd0 : lane_offset_q[lane];
+      source = 3'(lane) - lane_offset;
       hit = source < alloc_vertex_count;
+      vertex_base_word[INDEX_BITS*lane +: INDEX_BITS] = (lane_offset == 3'd0) ? '0 : vertex_stage_q[INDEX_BITS*lane +: INDEX_BITS];
       vertex_current_word[INDEX_BITS*lane +: INDEX_BITS] = vertex_base_word[INDEX_BITS*lane +: INDEX_BITS];
       vertex_spill_word[INDEX_BITS*lane +: INDEX_BITS] = '0;
-      if (hit && (3'(lane) >= vertex_offset)) begin
+      if (hit && (3'(lane) >= lane_offset)) begin
         vertex_current_word[INDEX_BITS*lane +: INDEX_BITS] = vertex_source[source];
       end
-      if (hit && (3'(lane) < vertex_offset)) begin
+      if (hit && (3'(lane) < lane_offset)) begin
         vertex_spill_word[INDEX_BITS*lane +: INDEX_BITS] = vertex_source[source];
       end
     end
@@ -421,6 +424,9 @@ module vsu_batch_writer
       state_q[1] <= BUFFER_FREE;
       fill_pointer_q <= 1'b0;
       fill_vertex_offset_q <= '0;
+      for (int lane = 0; lane < VERTEX_LANES; lane++) begin
+        lane_offset_q[lane] <= '0;
+      end
       fill_triangle_offset_q <= 1'b0;
       drain_pointer_q <= 1'b0;
       fill_open <= 1'b1;
@@ -435,6 +441,9 @@ module vsu_batch_writer
     end else begin
       fill_pointer_q <= fill_pointer_next;
       fill_vertex_offset_q <= vertex_count_next[fill_pointer_next][2:0];
+      for (int lane = 0; lane < VERTEX_LANES; lane++) begin
+        lane_offset_q[lane] <= vertex_count_next[fill_pointer_next][2:0];
+      end
       fill_triangle_offset_q <= triangle_count_next[fill_pointer_next][0];
       drain_pointer_q <= drain_pointer_next;
       fill_open <= fill_open_next;

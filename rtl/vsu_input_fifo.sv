@@ -64,8 +64,9 @@ module vsu_input_fifo
   end
 
   // OFFER TO THE WINDOW
-  // Candidates in queue order: the front registers, the two oldest stored entries
-  // and the incoming pair. Stored entries exist only while the front is full.
+  // The window reads the front registers only. An entry that arrives into an
+  // empty FIFO is offered one cycle later, which keeps the pin registers and
+  // the FIFO's own muxes out of the window's compares.
   logic [ENTRY_WIDTH-1:0]  candidate [6];
   logic [5:0]              candidate_valid;
   int                      position [6];
@@ -102,21 +103,12 @@ module vsu_input_fifo
     position[4] = int'(front_count) + int'(stored);
     position[5] = int'(front_count) + int'(stored) + 1;
     available = int'(front_count) + int'(stored) + int'(new_count);
-    out_valid[0] = available > 0;
-    out_valid[1] = available > 1;
     for (int k = 0; k < 2; k++) begin
-      out_end[k] = 1'b0;
-      out_triangle[k] = 1'b0;
-      out_index[96*k +: 96] = '0;
-      out_bank[3*BANK_BITS*k +: 3*BANK_BITS] = '0;
-      for (int c = 0; c < 6; c++) begin
-        if (c != 2 && c != 3 && candidate_valid[c] && position[c] == k) begin
-          out_end[k] = candidate[c][97];
-          out_triangle[k] = candidate[c][96];
-          out_index[96*k +: 96] = candidate[c][95:0];
-          out_bank[3*BANK_BITS*k +: 3*BANK_BITS] = candidate[c][ENTRY_WIDTH-1:98];
-        end
-      end
+      out_valid[k] = candidate_valid[k];
+      out_end[k] = front[k][97];
+      out_triangle[k] = front[k][96];
+      out_index[96*k +: 96] = front[k][95:0];
+      out_bank[3*BANK_BITS*k +: 3*BANK_BITS] = front[k][ENTRY_WIDTH-1:98];
     end
   end
 
@@ -125,12 +117,10 @@ module vsu_input_fifo
   logic [1:0]              front_count_next;
   int                      moved;
   int                      kept;
-  logic [1:0]              store_new;
 
   always_comb begin
     moved = 0;
     kept = 0;
-    store_new = '0;
     front_next[0] = front[0];
     front_next[1] = front[1];
     for (int q = 0; q < 2; q++) begin
@@ -147,7 +137,6 @@ module vsu_input_fifo
     end
     for (int c = 4; c < 6; c++) begin
       if (candidate_valid[c] && position[c] >= int'(take) + 2) begin
-        store_new[kept] = 1'b1;
         kept = kept + 1;
       end
     end
@@ -158,25 +147,23 @@ module vsu_input_fifo
     end
   end
 
-  // The entries that go to the store are the youngest of the pair.
-  logic [ENTRY_WIDTH-1:0] store_entry [2];
+  // STORE WRITE
+  // Every incoming entry is written at the tail, also one that goes straight to
+  // the front, and the head then skips it. That can only happen while the store
+  // holds no other entry. So the store write waits for the pin registers alone,
+  // never for the take, and the credits keep it off live entries.
+  int direct;
 
-  always_comb begin
-    store_entry[0] = new_entry[0];
-    store_entry[1] = new_entry[1];
-    if (store_new == 2'b01 && candidate_valid[5] && position[4] < int'(take) + 2) begin
-      store_entry[0] = new_entry[1];
-    end
-  end
+  assign direct = int'(new_count) - kept;
 
   always_ff @(posedge clk) begin
     front[0] <= front_next[0];
     front[1] <= front_next[1];
-    if (store_new[0]) begin
-      storage[tail] <= store_entry[0];
+    if (candidate_valid[4]) begin
+      storage[tail] <= new_entry[0];
     end
-    if (store_new[1]) begin
-      storage[wrap_add(tail, 1)] <= store_entry[1];
+    if (candidate_valid[5]) begin
+      storage[wrap_add(tail, 1)] <= new_entry[1];
     end
   end
 
@@ -189,8 +176,8 @@ module vsu_input_fifo
       tri_credit <= 2'd0;
     end else begin
       front_count <= front_count_next;
-      head <= wrap_add(head, moved);
-      tail <= wrap_add(tail, kept);
+      head <= wrap_add(head, moved + direct);
+      tail <= wrap_add(tail, int'(new_count));
       stored <= stored + (ADDRESS_BITS+1)'(kept) - (ADDRESS_BITS+1)'(moved);
       tri_credit <= take;
     end
