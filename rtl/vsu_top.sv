@@ -49,6 +49,17 @@ module vsu_top
     .reset_n_out(preset_n)
   );
 
+  // A second copy for the stream port's gate, placed beside the out_* pins at the
+  // east end. The first copy sits at the in_* pins, 400 um away.
+  logic output_port_reset_n;
+
+  vsu_reset_sync u_reset_sync_output (
+    .clk(clk),
+    .reset_n_in(rst_n),
+    .scan_en(scan_en),
+    .reset_n_out(output_port_reset_n)
+  );
+
   // Asserted by rst_n without a pclk edge, so the APB side never misses a short pulse.
   vsu_reset_sync u_reset_sync_main_apb (
     .clk(pclk),
@@ -413,7 +424,7 @@ module vsu_top
   vsu_output_fifo u_output_fifo (
     .clk(clk),
     .reset_n(output_reset_n_q),
-    .port_reset_n(reset_n),
+    .port_reset_n(output_port_reset_n),
     .scan_en(scan_en),
     .write_valid(beat_valid),
     .write_data(beat_data),
