@@ -2,9 +2,46 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work, before design work began, by engineers who had no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. Nine faults (R1 to R9) came out of that review, and a second reading of the corrected plan found R10. Every fault is fixed in the plan and in the interface specification.
+The plan was read against the statement of work before design work began, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed. Nine faults (R1 to R9) came out of that reading, and a second reading of the corrected plan found R10. Every fault is fixed in the plan and in the interface specification.
 
-The last column names the testbench run or script that is to cover each fault. None of them has run yet, so no fault is yet shown closed by a result.
+The review was made at the planned 6 lanes, and its cases keep those figures. The design is now built at 3 lanes (runs/probe_lanes.rst).
+
+The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator on the RTL of commit a8f9ce6 with the partition timing changes made after it, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
+
+.. list-table:: Runs and results
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - What it sends
+     - Result
+   * - ``+test=workload``
+     - the workload of the interface specification, throughput goal checked
+     - passes, 1575 triangles per 1000 cycles against 750
+   * - ``+test=limits``
+     - closes on both limits at every alignment, pairs straddling a close, indices sharing a bank, lone and paired beats at every word alignment
+     - passes
+   * - ``+test=backpressure``
+     - ``out_ready`` held low while bins fill both buffers, ends of draw behind busy buffers
+     - passes
+   * - ``+test=end_of_draw``
+     - ends on either slot, back to back and with every batch empty, draw order under back-pressure
+     - passes
+   * - ``+test=reset_main``, ``+test=reset_apb``
+     - each reset in mid-traffic with a register access under way
+     - passes
+   * - ``+test=random``
+     - random boxes and indices with ends of draw, input gaps and back-pressure
+     - passes
+   * - ``+test=registers``
+     - reset values, every read-write field, unmapped addresses, counters and their clear, traffic under uneven and unordered splits
+     - passes
+   * - ``tests/tag_wrap/run.sh`` (``+test=tag_wrap``)
+     - 8,200 one-triangle draws in bin 5, so its tag wraps and an old entry matches again
+     - passes
+   * - ``tests/latency/run.sh``
+     - one triangle at a time into each partition, 40 index triples each
+     - passes, worst 12 cycles against 12
 
 .. list-table::
    :header-rows: 1
@@ -19,22 +56,22 @@ The last column names the testbench run or script that is to cover each fault. N
      - A window of two strip triangles holds only four distinct probes. Over eight banks the in-order prefix issues about 2.9 a cycle, which gives 1.2 to 1.3 triangles a cycle at 6 lanes against 1.5, and lanes 5 and 6 are never used.
      - high
      - Four-triangle window refilled every cycle, about six pending probes on a strip, estimated 1.6 triangles a cycle at 6 lanes and 1.06 at 3.
-     - ``+test=workload`` (throughput goal at each lane count tried)
+     - ``+test=workload`` (throughput goal at 3 lanes, and at 3 to 6 lanes in runs/probe_lanes.rst). The stream, not the window, limits the figure on this workload.
    * - R2
      - Batch N holds 509 vertices and (a,b,c), (b,c,d) all miss in one window. The second triangle opens N+1 but keeps the merged slots 510 and 511 of batch N. A triangle whose probes split over two cycles straddles two batches. A probe issued as the tag wraps matches an entry 8192 batches old.
      - high
      - Whole triangles are allocated after their last probe returns. Probes carry the tag of their issue. The closing triangle and every later one in flight are all misses in the new batch and rewrite their entries. No probe issues during a table clear, and results across it are misses.
-     - bench run for R2 (batch limits: closes on each limit with strip pairs straddling the close, split probes, a tag wrap), with the checker asserting every slot below V
+     - ``+test=limits`` (closes on each limit with triangle pairs straddling the close, indices chosen to share a bank so probes split over cycles) and ``tests/tag_wrap/run.sh`` (a tag wrap with an old matching entry), with the checker asserting every slot below V
    * - R3
      - Buffer A holds a closed batch that waits for the merger and buffer B reaches 512 triangles. Triangle 513 closes B at allocation, but the five behind it are already past the FIFO and overwrite batch N or are lost.
      - high
      - Admission at arbitration. While the other buffer is busy, probes issue only if the open batch holds them and everything past arbitration, counted as three new vertices and one triangle each.
-     - bench run for R3 (``out_ready`` held low while one bin fills both buffers, then released)
+     - ``+test=backpressure`` (``out_ready`` held low while one bin fills both buffers, then released, and ``ADMIT_STALLS`` checked)
    * - R4
      - One end bit per beat cannot say on which side of slot 1 the end falls. Round-robin can send a batch of the next draw before another partition's last batch of this draw. An end issued with credit checked only for the hit partitions overflows a full FIFO elsewhere.
      - high
      - ``tri_end`` per slot, an end issued only when all eight partitions have credit, an end flag in the header with header-only batches for empty bins, and a merger that grants only partitions whose flagged batch has not drained once an end is pending.
-     - bench run for R4 (end on slot 0 with the next draw on slot 1, back-to-back ends, an end with every batch empty, an end with both buffers full)
+     - ``+test=end_of_draw`` (end on slot 0 with the next draw on slot 1 in every bin, back-to-back ends, an end with every batch empty, draw order under back-pressure) and ``+test=backpressure`` (an end with both buffers full)
    * - R5
      - Two register writes flip a toggle twice, then ``rst_n`` alone clears the ``clk`` copy and its last-seen toggle, so nothing reloads and triangles are binned with the reset splits while APB reads back the programmed ones. A write during ``rst_n`` completes and is lost.
      - medium
@@ -44,24 +81,24 @@ The last column names the testbench run or script that is to cover each fault. N
      - ``rst_n`` falls just after an edge with ``in_valid`` high. A fully synchronous reset clears ``in_ready`` three edges later, so up to six triangles are accepted and dropped, and ``out_valid`` stays high for three beats of a batch that never ends. APB behaves the same after ``presetn``.
      - medium
      - Reset synchronizers that assert asynchronously and release synchronously, gating ``in_ready``, ``out_valid`` and ``pready`` directly.
-     - ``+test=reset_main``, ``+test=reset_apb`` (no handshake completes after the reset pin falls)
+     - ``+test=reset_main``, ``+test=reset_apb`` (the testbench fails any input beat, stream beat or APB transfer completed while its reset pin is low)
    * - R7
      - Six probes of one beat in random banks need three arbitration cycles in about 30% of cases (12 cycles) and four or more in about 4% (13 to 15). Chained quarter registers put three spine stages before partitions 3 and 7, which gives 12 without any conflict.
      - medium
-     - Bin mask computed in the input register cycle and one spine stage fed from the issue register, base latency 9. Latency is defined for one triangle entering an idle unit, its own three probes in one bank included (11), and two triangles of one beat on one bank count as contention.
-     - the latency script (one triangle at a time into each partition, every bank pattern of its three indices)
+     - Bin mask formed in the issue cycle from the input register's compares, and one spine stage fed from the issue register. Latency is defined for one triangle entering an idle unit, its own three probes in one bank included, and two triangles of one beat on one bank count as contention. Since the window reads only the input FIFO's front registers, the base latency is 10 and the worst case 12, at the limit.
+     - ``tests/latency/run.sh`` (one triangle at a time into each partition, 40 index triples each, some in one bank, some in two and some spread)
    * - R8
      - A vertex word holds six indices and four new ones arrive, or a triangle word holds one triangle and a pair arrives, so two words change in one cycle. The single-port buffer macros take one write a cycle.
      - medium
      - One write a cycle per macro, oldest changed word first, a part-filled word written through when the port is free, and a close that hands the buffer over only after every changed word is written.
-     - bench run for R8 (lone and paired triangles at every vertex-count alignment), the latency script
+     - ``+test=limits`` (lone and paired beats that walk the open vertex word through all eight alignments and the triangle word through both, with idle cycles for write-through), ``tests/latency/run.sh``
    * - R9
-     - A batch of T = 512 and V = 300 takes about 295 cycles to drain, and one stream serves all eight partitions, so the unit carries about 1.7 triangle-bins a cycle. Once more than about one triangle in eight crosses a split the unit falls below 1.5 a cycle (one in sixteen with V near 512).
+     - A batch of T = 512 and V = 300 takes about 295 cycles to drain, and one stream serves all eight partitions, so the unit carries about 1.7 triangle-bins a cycle. Once more than about one triangle in eight crosses a split the unit falls below 1.5 a cycle, the goal at 6 lanes (one in sixteen with V near 512).
      - medium
-     - The merger picks its next grant while the current batch drains. The stream budget is taken against 1.5 times the workload's mean bins per triangle, and the interface specification fixes the workload's mesh, triangle and bin sizes.
-     - ``+test=workload`` (throughput goal, mean bins per triangle printed)
+     - The merger picks its next grant while the current batch drains. The stream budget is taken against the throughput goal times the workload's mean bins per triangle, and the interface specification fixes the workload's mesh, triangle and bin sizes.
+     - ``+test=workload`` (throughput goal, mean bins per triangle and vertices per triangle printed)
    * - R10
      - Buffer 0 drains (about 300 cycles) and buffer 1 is open with 10 triangles. One beat brings T0 with the end bit and T1 of the next draw, both in this bin. Admission counts only vertices and triangles, so both issue. T0 is stored and the end closes buffer 1, and T1 needs a new batch while buffer 0 is still read. Nothing stalls after arbitration, so T1 is lost or overwrites the draining batch. The same happens with buffer 0 free when T0 overflows the open batch and its end closes the next one, and with two ends in a row.
      - high
      - An end of draw is a barrier at arbitration. No probe or end behind it issues until it has been allocated and a fill buffer is open again.
-     - bench run for R10 (end of draw behind a busy buffer: the case above with ``out_ready`` held low, an end on a triangle that overflows the open batch, two ends in a row)
+     - ``+test=backpressure`` (the case above with and without ``out_ready`` held low, an end on a triangle that overflows the open batch, and two ends in a row, each followed by a triangle of the next draw in the same bin)

@@ -4,7 +4,7 @@ Karisimbi-VSU interface
 
 Karisimbi-VSU removes duplicate vertices per coarse bin. The render target is cut into a 4x2 grid of bins. The top (``vsu_top``) takes two triangle slots a cycle from primitive assembly, works out which bins each triangle touches and sends the slot, in submission order, to the partition of every bin it hits. Each of the eight partitions (``vsu_partition``, instances ``u_part_0`` to ``u_part_7``, instance k owns bin k) looks the three vertex indices up in a hashed vertex table, gives new vertices a 9-bit local slot and writes the remapped triangle and the new indices into a batch. A merger at the top sends closed batches, one whole batch at a time, on a 256-bit stream to the bin-stream writer. Configuration and counters sit behind APB.
 
-This note gives what is seen at the ports and registers. Timing, floorplan and sizes are in the plan. All sizes below use the package ``vsu_pkg`` and its planned values.
+This note gives what is seen at the ports and registers. Timing, floorplan and sizes are in the plan. All sizes below use the package ``vsu_pkg`` with the values the design is built with.
 
 .. list-table:: Package constants
    :header-rows: 1
@@ -14,11 +14,11 @@ This note gives what is seen at the ports and registers. Timing, floorplan and s
      - Value
      - Meaning
    * - ``PROBE_LANES``
-     - 6
-     - probes issued per cycle and partition at most (3 to 6 allowed)
+     - 3
+     - probes issued per cycle and partition at most (the statement of work accepts 3 to 6)
    * - ``TABLE_BANKS``
-     - 8
-     - ``2**$clog2(PROBE_LANES+1)``, 4 for 3 lanes and 8 for 5 or 6
+     - 4
+     - ``2**$clog2(PROBE_LANES+1)``, so 4 for 3 lanes and 8 for 4 to 6 lanes
    * - ``TABLE_ENTRIES``
      - 64
      - entries per bank
@@ -35,14 +35,16 @@ This note gives what is seen at the ports and registers. Timing, floorplan and s
      - 16
      - beats in the top's output FIFO
 
-``PROBE_LANES`` is a package constant and is never overridden at an instance, because the top instantiates the hardened partition as it is.
+``PROBE_LANES`` is a package constant and is never overridden at an instance, because the top instantiates the hardened partition as it is. The ``ID`` register returns it. With 4 banks a partition holds 8 macros and the unit 64. At 6 lanes a partition would hold 8 banks and 12 macros, and the unit 96.
 
 Clocks and resets
 =================
 
 The unit has two clock domains. ``clk`` (741 ps) runs the data path, the configuration registers and the counters. ``pclk`` (10 ns, asynchronous to ``clk``) runs only the APB slave. In shift mode (``scan_en`` high) both clocks run at 10 ns.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low. Each is asserted asynchronously and released synchronously by a two-stage synchronizer in its own domain, whose output is forced inactive while ``scan_en`` is high. All other flip-flops reset synchronously from the synchronized reset. The partitions get the top's synchronized reset through one register stage in the spine, so a partition enters and leaves reset one cycle after the top.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low. Each is asserted asynchronously and released synchronously by a two-stage synchronizer in its own domain, whose output is forced inactive while ``scan_en`` is high. A third synchronizer of the same kind brings ``rst_n`` into the ``pclk`` domain for the APB slave. All other flip-flops reset synchronously.
+
+Only the gates on ``in_ready`` and ``out_valid`` take the main synchronizer's output directly. Every region of the spine takes it through a reset register of its own, so the top's logic enters and leaves reset one cycle after the synchronizer. Each partition's ``rst_n`` comes from its column's reset register through one more register, and the partition registers it again at its pin. A partition's logic therefore enters and leaves reset three cycles after the synchronizer, two cycles after the top's logic.
 
 We assume that ``clk`` runs whenever ``pclk`` runs. ``rst_n`` must be held low for at least four ``pclk`` cycles, so that the APB side sees every reset of the main domain, and ``presetn`` for at least two ``pclk`` cycles.
 
@@ -163,7 +165,7 @@ All ports are on the south edge (data and clock) or the west edge (APB, scan, ``
 
 Both wide ports are valid/ready ports in the usual sense. A transfer happens at a ``clk`` edge where valid and ready are both high. The unit holds ``out_valid``, ``out_data`` and ``out_last`` steady from the cycle ``out_valid`` rises until the beat is taken. ``in_ready`` may fall without a transfer and does not depend on ``in_valid`` in the same cycle.
 
-In the RTL, ``scan_in[k]`` goes to ``u_part_k.scan_in`` and ``u_part_k.scan_out`` to ``scan_out[k]`` for k from 0 to 7, and ``scan_out[8]`` and the partitions' own ``scan_out`` are tied low. Scan insertion builds the nine chains and replaces these ties. Chain k runs through a top segment and partition k. Chain 8 holds the ``pclk`` flip-flops.
+In the RTL, ``scan_in[k]`` goes to ``u_part_k.scan_in`` and ``u_part_k.scan_out`` to ``scan_out[k]`` for k from 0 to 7, and ``scan_out[8]`` and the partitions' own ``scan_out`` are tied low. Scan insertion builds the nine chains, stitched by location after global placement, and replaces these ties. Chain k runs through a top segment and partition k. Chain 8 holds the ``pclk`` flip-flops. The scan ports are timed only in shift (5 ns budgets) and are false paths in func.
 
 Triangle slot
 -------------
@@ -208,7 +210,7 @@ Triangle slot
 
 Slot 0 is processed before slot 1. An end bit on a valid slot follows that slot's triangle. On an empty slot it stands alone. An accepted beat with no valid slot and no end bit is dropped and changes nothing but the input counters. The indices and box of an empty slot are ignored.
 
-A triangle may repeat an index (a degenerate triangle). The repeated index takes one slot, so for example (a, a, b) may come out as slots (s, s, s+1).
+A triangle may repeat an index (a degenerate triangle). The repeated index normally takes one slot, so for example (a, a, b) may come out as slots (s, s, s+1). A triangle that a close forces to all misses takes three slots, (s, s+1, s+2), with the index a stored twice.
 
 Binning
 -------
@@ -218,7 +220,9 @@ The bins are set by four registers, ``SPLIT_X0``, ``SPLIT_X1``, ``SPLIT_X2`` and
 * col(x) = (x >= ``SPLIT_X0``) + (x >= ``SPLIT_X1``) + (x >= ``SPLIT_X2``), from 0 to 3
 * row(y) = (y >= ``SPLIT_Y``), 0 or 1
 
-Column c is hit when c equals col(``x_min``), or when col(``x_min``) < c <= col(``x_max``). Rows follow the same rule with ``y_min`` and ``y_max``. The triangle goes to every bin k = c + 4r with c and r both hit. A box whose maximum lies below its minimum hits only the column (or row) of its minimum. A coordinate beyond the outer splits falls in the outer bins, so every valid triangle hits at least one bin. The formulas hold whatever the split values are.
+Column c is hit when c equals col(``x_min``), or when col(``x_min``) < c <= col(``x_max``). Rows follow the same rule with ``y_min`` and ``y_max``. The triangle goes to every bin k = c + 4r with c and r both hit. A box whose maximum lies below its minimum hits only the column (or row) of its minimum. A coordinate beyond the outer splits falls in the outer bins, so every valid triangle hits at least one bin. The formulas hold whatever the split values are, in any order.
+
+The input register holds the compares of the box against a copy of the split registers kept at the input stage, and the issue cycle forms the bin mask from them.
 
 Bin k covers column k mod 4 and row k div 4. Partitions 0 to 3 form the lower (south) row, west to east, and partitions 4 to 7 the upper row. With the reset splits a bin is 1024 x 1024 pixels.
 
@@ -242,7 +246,7 @@ Every partition port is on the edge facing the spine. Every port apart from ``cl
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, already synchronized
+     - synchronous reset, active low, from the column's reset register, registered again at the pin
    * - ``scan_en``
      - in
      - 1
@@ -262,7 +266,7 @@ Every partition port is on the edge facing the spine. Every port apart from ``cl
    * - ``tri_index``
      - in
      - 192
-     - slot s indices in ``[96*s +: 96]``, ``index0`` lowest
+     - slot s indices in ``[96*s +: 96]``, ``index0`` lowest, meaningful only with ``tri_valid``
    * - ``tri_end``
      - in
      - 2
@@ -274,7 +278,7 @@ Every partition port is on the edge facing the spine. Every port apart from ``cl
    * - ``drn_request``
      - out
      - 1
-     - level, a closed batch waits and has not been granted
+     - level, the older closed batch has been written in full and waits for a grant
    * - ``drn_request_end``
      - out
      - 1
@@ -294,7 +298,7 @@ Every partition port is on the edge facing the spine. Every port apart from ``cl
    * - ``drn_data``
      - out
      - 256
-     - beat, in the stream format with the bin field zero
+     - beat, in the stream format with the bin field zero, not reset and meaningful only with ``drn_valid``
    * - ``drn_last``
      - out
      - 1
@@ -306,9 +310,9 @@ Every partition port is on the edge facing the spine. Every port apart from ``cl
    * - ``evt_stall``
      - out
      - 1
-     - high in a cycle in which the window's oldest waiting probe or end is held by admission or by the end-of-draw barrier
+     - high for a cycle in which admission holds a triangle of the window and no older probe of the window is blocked (a table clear or the end-of-draw barrier does not raise it)
 
-``tri_index`` is broadcast to all partitions. ``tri_valid`` is set per partition from the bin mask, and ``tri_end`` is the same in all eight. While a partition is in reset its outputs are low.
+``tri_valid`` is set per partition from the bin mask, and ``tri_end`` is the same in all eight. ``tri_index`` comes from one spine register per column, which the column's two partitions share. It is loaded only when a slot of the pair is valid for one of them, and a partition takes it only with ``tri_valid``. While a partition is in reset its outputs other than ``drn_data`` are low. ``evt_close`` and ``evt_stall`` follow their events by one and two cycles.
 
 Input FIFO and credits
 ----------------------
@@ -317,16 +321,16 @@ Every slot with ``tri_valid`` or ``tri_end`` set takes one entry of the partitio
 
 The top keeps a credit counter for each partition, set to ``INPUT_FIFO_DEPTH`` by reset. A pair needs, in partition k, one entry for each slot with ``tri_valid`` or ``tri_end`` set for k. The top issues a pair without end bits only when every partition it hits has credit for its entries. It issues a pair with any end bit only when all eight have credit for theirs. Issue is in order, so a pair that waits holds every pair behind it, and ``in_ready`` falls once the input skid buffer is full.
 
-A partition reports freed entries on ``tri_credit`` as a binary count, at most two a cycle. The FIFO stops freeing entries while the window cannot take them, which is how admission, the end-of-draw barrier and a table clear hold the top.
+A partition reports freed entries on ``tri_credit`` as a binary count, at most two a cycle. An entry is freed when the window takes it. The window reads only the FIFO's two front registers, so an entry that arrives into an empty FIFO is taken one cycle after its pin register at the earliest. The FIFO stops freeing entries while the window cannot take them, which is how admission, the end-of-draw barrier and a table clear hold the top.
 
 Drain protocol
 --------------
 
-A partition raises ``drn_request`` once a closed batch has been written in full to its buffers, with ``drn_request_end`` set if that batch carries the end-of-draw flag. The top answers with a ``drn_grant`` pulse. From the cycle after it samples the grant, the partition's ``drn_request`` and ``drn_request_end`` describe the next closed batch, if one waits, and are low otherwise.
+A partition raises ``drn_request`` once the older of its closed batches has been written in full to its buffers, with ``drn_request_end`` set if that batch carries the end-of-draw flag. The top answers with a ``drn_grant`` pulse. The partition samples the grant in its input register. From the next cycle ``drn_request`` and ``drn_request_end`` are low, and they stay low while the drain is active. If the other buffer holds a closed batch by then, ``drn_request`` rises for it in the cycle after ``drn_last``.
 
-Beats are paced by credits. The partition keeps a beat credit count, which the grant sets to zero, each ``drn_credit`` pulse raises by one and each beat sent lowers by one. A credit sampled in the same cycle as the grant counts. A credit sampled while no drain is active is ignored. The partition sends a beat (``drn_valid`` high) only while its count is above zero. When it sends ``drn_last`` the drain ends and the credits left are dropped. The drain is active from the grant to the last beat.
+The drain is active from the cycle after the partition samples the grant to the cycle in which it sends ``drn_last``. Beats are paced by credits. The partition keeps a beat credit count, which is zero outside a drain. Each ``drn_credit`` pulse sampled while the drain is active raises it by one. A credit sampled in the same cycle as the grant, or while no drain is active, is dropped. The partition starts a beat only while its count is above zero and takes one credit as it starts it, so it sends no more beats than it has received credits since the grant. Credits left when ``drn_last`` is sent are dropped.
 
-The top grants one partition at a time and gives credits only to the granted partition, from a pool that counts free entries of its output FIFO. It grants a partition again only after the last beat of its current batch has reached the top, and it ignores a partition's ``drn_request`` while that partition has a drain active. When the last beat of a batch arrives, the credits still out return to the pool and the next grant, chosen while the batch drained, is issued. A grant to a partition with no waiting batch is never issued by the top, and the partition ignores one.
+The top grants one partition at a time and sends credits only to the granted partition, from a pool that counts free entries of its output FIFO. It issues the next grant, to any partition, only after the last beat of the current batch has reached its column stage and been counted, and it chooses that grant while the batch drains. The top never sends a credit in the cycle of a grant. It keeps sending credits until it sees the last beat, so a few credits reach the partition after its drain has ended. The partition drops them, and the top returns every credit the batch did not use to its pool when the last beat arrives. The top ignores a partition's ``drn_request`` for eight cycles after granting it, which covers the round trip of the grant and the request. A grant to a partition with no waiting batch is therefore never issued by the top, and the partition ignores one.
 
 Within a drain the partition reads one macro word a cycle, so a vertex beat can be sent every cycle and a triangle beat every fourth cycle. ``drn_valid`` may therefore be low between beats of one batch.
 
@@ -340,11 +344,11 @@ Triangles are allocated in submission order, one whole triangle at a time, after
 The rules that a checker can rely on are:
 
 * A batch closes before the triangle that would take it past 512 vertices (its own misses counted in the current batch) or that would be its 513th triangle. That triangle opens the next batch.
-* In the new batch every vertex of the triangle that caused the close is a miss, and so is every vertex of every later triangle whose probes had already issued, whatever the table, the window merge or the in-flight compare returned. Their table entries are written again with the new tag.
+* In the new batch every vertex of the triangle that caused the close is a miss, and so is every vertex of every later triangle whose probes had already issued, whatever the table, the window merge or the in-flight compare returned. Their table entries are written again with the new tag, as far as each bank's one write a cycle allows.
 * A batch closed by a limit therefore has T = 512 or V >= 510. Only a batch with the end-of-draw flag can be smaller.
 * Looking a triangle's three slots up in its batch's vertex list gives back its three global indices.
 * Batches of one bin come out in order, and triangles within them in submission order.
-* A vertex may appear more than once in a batch. A hash collision overwrites a table entry, and a duplicate costs bandwidth only.
+* A vertex may appear more than once in a batch. A hash collision overwrites a table entry, a bank takes only one table write a cycle, and a probe sees an insert only if it is written no later than one cycle after the probe's read. In each case the table misses a vertex that the batch already holds, and the duplicate costs bandwidth only.
 
 The batch number of a bin counts closed batches from 0 after ``rst_n``, header-only batches included, and wraps at 2^16. The tag counts batches in the partition and wraps at 2^13. At a tag wrap, and after reset, the table is cleared, which takes 64 cycles. No probe issues during a clear, and results in flight across it count as misses.
 
@@ -358,7 +362,7 @@ An end of draw is a barrier at bank arbitration. Once an end reaches arbitration
 Admission
 ---------
 
-While the other buffer is busy (closed and waiting, or draining), the probes of a triangle issue only if the open batch can hold that triangle together with every triangle already past arbitration, each counted as three new vertices and one triangle. Otherwise the window waits and the input FIFO stops freeing entries. As a result a limit close happens only when the other buffer is free, and the triangle that closes the batch always finds a buffer to open.
+While the other buffer is busy (closed and waiting, or draining), the probes of a triangle issue only if the open batch can hold that triangle together with every triangle already past arbitration, each counted as three new vertices and one triangle. The limit is registered, so it keeps a further margin of six triangles and 18 vertices for what one cycle can add. Otherwise the window waits and the input FIFO stops freeing entries. As a result a limit close happens only when the other buffer is free, and the triangle that closes the batch always finds a buffer to open.
 
 Stream format
 =============
@@ -406,7 +410,7 @@ Registers
 
 The port is APB3, so it has no ``pprot`` or ``pstrb``. The slave lives in the ``pclk`` domain. The registers and counters live in the ``clk`` domain with the logic they control. An access is passed to the ``clk`` side by a four-phase request and acknowledge handshake, and ``pready`` stays low until the ``clk`` side has done it.
 
-Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` rises within 10 ``pclk`` cycles of the first cycle of the access phase, which includes the return to idle of the handshake before it. The bound also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below. Unmapped addresses read 0 and ignore writes, without error. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
+Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` rises within 10 ``pclk`` cycles of the first cycle of the access phase. The bound includes the return to idle of the handshake before it and up to three ``clk`` cycles that the ``clk`` side waits for a counter carry (see below). It also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below, and ``prdata`` is zero whenever ``pslverr`` is high. Unmapped addresses read 0 and ignore writes, without error. Address bits 1:0 are ignored. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -420,7 +424,7 @@ Every access has at least one wait state. With the APB domain out of reset and `
    * - 0x000
      - ``ID``
      - RO
-     - 0x5653_0106
+     - 0x5653_0103
      - [31:16] 0x5653, [15:8] version 1, [7:0] ``PROBE_LANES``
    * - 0x004
      - ``CTRL``
@@ -471,7 +475,7 @@ Every access has at least one wait state. With the APB domain out of reset and `
      - ``INPUT_STALLS``
      - RO
      - 0
-     - cycles with ``in_valid`` high and ``in_ready`` low, out of reset
+     - cycles with ``in_valid`` high and ``in_ready`` low
    * - 0x114
      - ``BATCH_CLOSES``
      - RO
@@ -483,9 +487,11 @@ Every access has at least one wait state. With the APB domain out of reset and `
      - 0
      - cycles in which any partition's ``evt_stall`` is high
 
-Counters are 32 bits wide and wrap. An event in the same cycle as a counter clear is lost. Upper bits of the split registers read 0.
+Counters are 32 bits wide and wrap. Each is held in four 8-bit segments, and a segment takes the carry of the one below it a cycle late. The ``clk`` side performs an access only in a cycle with no carry pending, so a read never sees a torn value. Upper bits of the split registers read 0.
 
-A split register written while triangles are in flight takes effect from some later beat, and each beat is binned with either the old or the new value of each split. Software writes the splits between draws with the unit idle.
+A counter sees its events a few cycles late. It counts an event at ``in_*`` or ``out_*`` one or two cycles after the transfer, and an ``evt_close`` or ``evt_stall`` pulse four cycles after the partition drives it. ``COUNTER_CLEAR`` clears the counters one cycle after the write is performed, and an event that reaches a counter in that cycle is lost. An event within a few cycles of the clear can therefore fall on either side of it or be lost. Software clears the counters with the unit idle. After ``rst_n`` rises, ``INPUT_STALLS`` counts from about the fourth ``clk`` edge on, so it can read a few cycles less than a count of stall cycles taken at the pins from the rise of ``rst_n``.
+
+A split register written while triangles are in flight takes effect from some later beat, because the input stage compares against its own registered copy. Each beat is binned with either the old or the new value of each split. Software writes the splits between draws with the unit idle.
 
 Memories
 ========
@@ -558,7 +564,7 @@ Inside the partition the probe side (input FIFO, window, arbitration and admissi
      - 1
      - the other buffer is free, so a close can open the next batch at once
 
-One cycle may carry both ``alloc_close`` and ``alloc_end``. The probe side raises ``alloc_close`` only for a triangle admitted while ``spare_free`` was high, which admission ensures.
+A cycle with ``alloc_close`` carries only the triangle that closes the batch, and it may also carry ``alloc_end``. The probe side raises ``alloc_close`` only for a triangle admitted while ``spare_free`` was high, which admission ensures.
 
 After reset buffer 0 is the open fill buffer and buffer 1 is free. At a close the fill buffer waits until its staging words are written, then raises ``drn_request`` and drains after its grant. It becomes free after its last word is read. If the spare is free at the close, it opens at once and ``fill_open`` stays high. Otherwise ``fill_open`` is low until a buffer frees. The probe side keeps the open batch's vertex count and tag, and the batch side keeps its own V and T for the header and the batch number.
 
@@ -576,7 +582,9 @@ Where requests meet
    * - The same index twice in the window
      - One probe serves both, and both triangles get the same slot (unless a limit close falls between them).
    * - A probe and an earlier insert to one entry
-     - The probe is compared against every older insert to its bank that is not yet written, and the youngest of those to its entry stands for the entry. The probe sees the insert, so it hits if the insert was of its index with its tag and misses otherwise.
+     - The compare sees the entry read, the word written at the read edge and the word written at the next edge, and the youngest of those stands for the entry. The probe hits if that word holds its index with its tag and misses otherwise. An insert written later is not seen, and the probe misses (a duplicate, see Batches).
+   * - Two new vertices for one bank in one allocation cycle
+     - The bank takes one table write, for the older vertex. The other vertex is not written, so a later probe of it misses and stores it again.
    * - A probe that reads an entry being rewritten
      - The macro returns the old word, and the in-flight compare replaces it with the word being written. A different index written there makes the probe miss (a collision). A rewrite with a new tag after a close makes a probe with the old tag miss, which is the forced miss of a close anyway.
    * - A limit close with triangles in flight
@@ -590,21 +598,21 @@ Where requests meet
    * - A triangle of the next draw right behind an end (R10 in the design review)
      - Held at arbitration by the barrier until the end is allocated and a fill buffer is open again. It then opens the next batch.
    * - Both buffers busy
-     - Admission holds the window. No probe issues that the open batch could not hold, the FIFO frees no entries, and ``evt_stall`` is high.
+     - Admission holds the window once the open batch nears its limits. No probe issues that the open batch could not hold, the FIFO frees no entries once the window is full, and ``evt_stall`` is high while nothing older in the window is blocked.
    * - An end of draw with both buffers busy
      - The end closes the open batch (both buffers then hold closed batches, ``fill_open`` low) and the barrier holds everything behind it until the older batch has drained.
    * - Two partitions request in one cycle
      - Round-robin decides, subject to the end-of-draw rule.
    * - A split write during traffic
      - Order free, as described under Registers.
-   * - A counter event and a counter clear in one cycle
-     - The clear wins.
    * - Probes waiting during a table clear
      - They issue after the clear. Results that were in flight across it count as misses.
    * - An APB access while the previous handshake returns to idle
      - It waits with ``pready`` low until the acknowledge of the previous access has fallen.
+   * - A ``drn_credit`` sampled in the same cycle as ``drn_grant``
+     - Dropped. The top never sends one.
    * - A ``drn_credit`` with no drain active
-     - Ignored.
+     - Dropped. The top sends such credits after the last beat has left the partition, until it has counted that beat, and takes them back into its pool.
    * - An APB access during or in the first cycles after a main-domain reset
      - ``pslverr`` during the reset, and either ``pslverr`` or normal completion (never a value from before the reset) in the first 3 ``pclk`` cycles after it, as described under Resets of one domain.
    * - An APB access during or right after an APB-domain reset
@@ -615,7 +623,7 @@ Resets of one domain
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready`` and ``out_valid`` are forced low by the main domain's synchronized reset and ``pready`` by the APB domain's, from the moment the reset pin falls. This is the one case in which ``out_valid`` falls without a transfer, and the writer must drop a batch cut this way.
 
-``rst_n`` alone returns the configuration registers and counters to their reset values and empties the top's data path and every partition. Triangles accepted before the reset and batches not fully sent are lost, and a batch cut in the middle is not completed on the stream. After release the credit counters are full, the tables are cleared (64 cycles, during which ``in_ready`` can fall once the FIFOs fill) and buffer 0 is open. The APB side keeps running. An access while the main domain is in reset, or one that it enters during the access, completes with ``pslverr`` high and ``prdata`` zero, and a write cut this way leaves the register at its reset value. After ``rst_n`` rises, the APB side can take up to 3 ``pclk`` cycles to see the release. An access that starts within that window completes either with ``pslverr`` or normally, and a normal read returns the reset value or a value written since. It never returns a value from before the reset. The ``clk`` side ignores a request that was already raised when it left reset until it has seen the request low once.
+``rst_n`` alone returns the configuration registers and counters to their reset values and empties the top's data path and every partition. Triangles accepted before the reset and batches not fully sent are lost, and a batch cut in the middle is not completed on the stream. After release ``in_ready`` rises at about the fourth ``clk`` edge, the credit counters are full, the tables are cleared (64 cycles from the partition's own release, during which ``in_ready`` can fall once the FIFOs fill) and buffer 0 is open. The APB side keeps running. An access while the main domain is in reset, or one that it enters during the access, completes with ``pslverr`` high and ``prdata`` zero, and a write cut this way leaves the register at its reset value. After ``rst_n`` rises, the APB side can take up to 3 ``pclk`` cycles to see the release. An access that starts within that window completes either with ``pslverr`` or normally, and a normal read returns the reset value or a value written since. It never returns a value from before the reset. The ``clk`` side ignores a request that was already raised when it left reset until it has seen the request low once.
 
 ``presetn`` alone returns the APB slave and its half of the handshake to idle. An access cut by it must be issued again, and it may or may not have taken effect. The registers and counters keep their values, and the data path runs on. The first access after the release completes normally.
 
@@ -624,14 +632,15 @@ Both resets together act as both of the above.
 Latency and throughput
 ======================
 
-Latency is counted from the ``clk`` edge at which a triangle is transferred at ``in_*`` to the edge at which its triangle-buffer word is written in its partition. For one triangle entering an idle unit (FIFOs empty, no clear, a fill buffer open) it is 9 cycles. When its own three probes land in one bank it is 11. The specification's limit is 12. Two triangles of one beat competing for a bank count as contention and are outside the figure.
+Latency is counted from the ``clk`` edge at which a triangle is transferred at ``in_*`` to the edge at which its triangle-buffer word is written in its partition. For one triangle entering an idle unit (FIFOs empty, no clear, a fill buffer open) it is 10 cycles when its three probes fall in three banks, 11 when two of them share a bank and 12 when all three land in one bank. The specification's limit is 12, so the last case meets it with no margin. Two triangles of one beat competing for a bank count as contention and are outside the figure. The latency check (``tests/latency/run.sh``) sends one triangle at a time into each partition, 40 index triples a partition chosen so that some fall in one bank, some in two and some spread, and fails on any latency above 12.
 
-The throughput figure is the number of triangles accepted at ``in_*`` per 1000 cycles, counted over the cycles from the first to the last accepted beat of the draw, both included. Its goal is at least 250 x ``PROBE_LANES`` (1500 at 6 lanes). It holds for this workload, which the testbench's workload run (``+test=workload``) sends:
+The throughput figure is the number of triangles accepted at ``in_*`` per 1000 cycles, counted over the cycles from the first to the last accepted beat of the draw, both included. Its goal is at least 250 x ``PROBE_LANES`` (750 at 3 lanes, 1500 at 6). The goal applies to this workload, which the testbench's workload run (``+test=workload``) sends:
 
-* A regular mesh of 8 x 8 pixel quads, 512 quads along x and 32 rows, covering x from 0 to 4096 and y from 896 to 1152, so the rows move up across the y split.
-* Vertex (i, j) sits at pixel (8i, 896 + 8j) and has the global index 513j + i.
-* Quad (i, j) is split into T0 = (v(i, j), v(i+1, j), v(i, j+1)) and T1 = (v(i+1, j), v(i+1, j+1), v(i, j+1)). Each box is the min and max of its three vertices' coordinates, so it includes the shared edges.
-* Strip order: one beat per quad with T0 in slot 0 and T1 in slot 1, quads in rising i along a strip, strips in rising j. One draw, with the end bit on slot 1 of the last beat.
-* Reset splits (bins 1024 x 1024 pixels), ``out_ready`` held high, ``in_valid`` high whenever a beat is left.
+* A regular mesh of 8 x 8 pixel quads, 512 quads along x and 32 rows (the ``+rows`` plusarg changes the row count), covering x from 0 to 4096 and y from 896 to 1152, so the rows move up across the y split.
+* Vertex (i, j), for i from 0 to 512 and j from 0 to 32, sits at pixel (8i, 896 + 8j) and has the global index 513j + i.
+* Quad (i, j) is one beat. Slot 0 holds T0 = (v(i, j), v(i+1, j), v(i, j+1)) and slot 1 holds T1 = (v(i+1, j), v(i+1, j+1), v(i, j+1)), indices in that order.
+* Both slots carry the quad's box, ``x_min`` = 8i, ``x_max`` = 8i + 8, ``y_min`` = 896 + 8j and ``y_max`` = 904 + 8j, which is also the box of each triangle's three vertices. The reserved bits carry random values.
+* Strip order: quads in rising i along a strip, strips in rising j. One draw, with the end bit on slot 1 of the last beat and on no other slot.
+* Reset splits (bins 1024 x 1024 pixels), counters cleared before the first beat, ``out_ready`` held high, and ``in_valid`` high from the first beat to the last.
 
-The quads at i = 127, 255 and 383 touch two columns, and the strip at j = 15 touches both rows, so the mean is about 1.037 bins per triangle. The lower bins receive 16 strips and the upper bins 17, each of 256 or 258 triangles, and a batch closes about every second strip on the triangle limit. The run prints ``FIGURE triangles_per_kcycle N``, ``FIGURE probe_lanes N`` and the measured mean bins per triangle and vertices per triangle.
+The quads at i = 127, 255 and 383 touch two columns, and the strip at j = 15 touches both rows, so the mean is about 1.037 bins per triangle. The lower bins receive 16 strips and the upper bins 17, each of 256 or 258 triangles, and a batch closes about every second strip on the triangle limit. The run fails if the figure is below the goal. It prints ``FIGURE triangles_per_kcycle N``, ``FIGURE probe_lanes N``, and the measured mean bins per triangle and vertices per triangle on the stream, in thousandths (``FIGURE bins_per_triangle_milli N``, ``FIGURE vertices_per_triangle_milli N``).
