@@ -119,6 +119,7 @@ module vsu_input_stage
 
   // HANDSHAKE
   logic                     in_ready_q;
+  logic                     in_ready_port_q;   // copy that drives the pin alone
   logic                     accept;
   logic                     main_valid_q;
   logic                     skid_valid_q;
@@ -129,7 +130,7 @@ module vsu_input_stage
 
   // The internal accept is not qualified by the port reset, because a pair taken
   // inside while in_ready is forced low is undone by the region reset one edge later.
-  assign in_ready = in_ready_q & port_reset_n;
+  assign in_ready = in_ready_port_q & port_reset_n;
   assign accept = in_valid & in_ready_q;
 
   // The port accepts only while the skid register is empty, so an accepted pair goes
@@ -157,10 +158,12 @@ module vsu_input_stage
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
       in_ready_q <= 1'b0;
+      in_ready_port_q <= 1'b0;
     end else begin
       main_valid_q <= main_valid_next;
       skid_valid_q <= skid_valid_next;
       in_ready_q <= !skid_valid_next;
+      in_ready_port_q <= !skid_valid_next;
     end
   end
 
