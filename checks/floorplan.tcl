@@ -371,7 +371,7 @@ proc through_buffers {net} {
     foreach current $frontier {
       foreach iterm [$current getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|CKBUF|HB)} [$master getName]]} {
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend reached [$out getNet]

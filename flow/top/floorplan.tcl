@@ -126,5 +126,108 @@ partial_blockage 0 [expr {$upper_y - $edge_band}] $die_width $upper_y $edge_dens
 write_db $::env(BUILD_DIR)/floorplan_partitions.odb
 
 source $flow_dir/scan_swap.tcl
+
+# PORT REGISTERS
+# The wide ports' pins lie at the south edge, below the lower row, while their
+# logic sits in the spine, and no buffer fits over a partition. Each register
+# that drives a south output pin through at most two gates, or that an input
+# pin reaches through at most two, goes with those gates into a region in the
+# strip below the lower row, under its own half of the edge. The long wire to
+# the spine then runs in a register-to-register cycle, where a full period is
+# free, and the port budget covers only the short way to the pin.
+proc port_cone {bterm} {
+  set cone {}
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[$inst isBlock] || $inst in $cone} {
+        continue
+      }
+      lappend cone $inst
+      if {![[$inst getMaster] isSequential]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+# The same for an input pin: the gates that it reaches through at most two
+# levels, and the registers at their end.
+proc port_input_cone {bterm} {
+  set cone {}
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isBlock] || $inst in $cone} {
+          continue
+        }
+        lappend cone $inst
+        if {![[$inst getMaster] isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+proc port_region {name x0 x1 ports} {
+  global block lower_y
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($lower_y * $dbu)}]
+  set members {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend members {*}[port_input_cone $bterm]
+    } else {
+      lappend members {*}[port_cone $bterm]
+    }
+  }
+  # A synchronizer's stages stay together.
+  foreach inst $members {
+    if {[regexp {^(u_reset_sync_[a-z_]+)\.} [$inst getName] -> prefix]} {
+      foreach stage [$block getInsts] {
+        if {[string match "$prefix.*" [$stage getName]]} {
+          lappend members $stage
+        }
+      }
+    }
+  }
+  set count 0
+  foreach inst [lsort -unique $members] {
+    if {[$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "port region $name: $count cells"
+}
+
+port_region input_ports $west_end [expr {$center_x - $channel / 2 - 1.0}] [concat in_ready in_valid [port_bits in_data]]
+port_region output_ports [expr {$center_x + $channel / 2 + 1.0}] $east_end [concat out_valid out_last [port_bits out_data]]
+
 source $flow_dir/top/pdn.tcl
 write_db $::env(OUTPUT)
