@@ -149,6 +149,14 @@ module vsu_batch_writer
   logic [TRIANGLE_ADDRESS_BITS-1:0] triangle_address_q [BUFFERS];
   logic [TRIANGLE_WORD_BITS-1:0]    triangle_data_q [BUFFERS];
   logic [TRIANGLE_WORD_BITS-1:0]    triangle_read_data [BUFFERS];
+  logic                             vertex_capture_q [BUFFERS];     // macro read at the last edge
+  logic                             triangle_capture_q [BUFFERS];
+  logic                             vertex_read_clk [BUFFERS];
+  logic                             triangle_read_clk [BUFFERS];
+  logic [VERTEX_WORD_BITS-1:0]      vertex_read_q_0;
+  logic [VERTEX_WORD_BITS-1:0]      vertex_read_q_1;
+  logic [TRIANGLE_WORD_BITS-1:0]    triangle_read_q_0;
+  logic [TRIANGLE_WORD_BITS-1:0]    triangle_read_q_1;
   logic                             write_pending [BUFFERS];
   logic                             waiting_next [BUFFERS];
   logic                             free_next [BUFFERS];
@@ -178,6 +186,7 @@ module vsu_batch_writer
   logic                             triangle_beats_empty;
   drain_token_t                     token_issue;
   drain_token_t                     token_read_q;
+  drain_token_t                     token_capture_q;
   drain_token_t                     token_data_q;
   logic                             drain_read_vertex;
   logic                             drain_read_triangle;
@@ -547,7 +556,7 @@ module vsu_batch_writer
         end
       end
       DRAIN_FLUSH: begin
-        if (!token_read_q.valid && !token_data_q.valid) begin
+        if (!token_read_q.valid && !token_capture_q.valid && !token_data_q.valid) begin
           drain_done = 1'b1;
           drain_phase_next = DRAIN_IDLE;
         end
@@ -573,12 +582,14 @@ module vsu_batch_writer
       drain_phase_q <= DRAIN_IDLE;
       drain_credits_q <= '0;
       token_read_q <= '0;
+      token_capture_q <= '0;
       token_data_q <= '0;
     end else begin
       drain_phase_q <= drain_phase_next;
       drain_credits_q <= drain_credits_next;
       token_read_q <= token_issue;
-      token_data_q <= token_read_q;
+      token_capture_q <= token_read_q;
+      token_data_q <= token_capture_q;
     end
   end
 
@@ -622,11 +633,15 @@ module vsu_batch_writer
         vertex_we_q[b] <= 1'b0;
         triangle_ce_q[b] <= 1'b0;
         triangle_we_q[b] <= 1'b0;
+        vertex_capture_q[b] <= 1'b0;
+        triangle_capture_q[b] <= 1'b0;
       end else begin
         vertex_ce_q[b] <= vertex_write[b] || vertex_read[b];
         vertex_we_q[b] <= vertex_write[b];
         triangle_ce_q[b] <= triangle_write[b] || triangle_read[b];
         triangle_we_q[b] <= triangle_write[b];
+        vertex_capture_q[b] <= vertex_ce_q[b] && !vertex_we_q[b];
+        triangle_capture_q[b] <= triangle_ce_q[b] && !triangle_we_q[b];
       end
     end
 
@@ -676,6 +691,42 @@ module vsu_batch_writer
     .rd_out(triangle_read_data[1])
   );
 
+  // READ CAPTURE
+  // Every macro has its own read register, to be placed beside its pins, because the two ping-pong
+  // sides stand at opposite ends of the partition. The drain select works from these registers a
+  // cycle later, and a register is clocked only in the cycle after its macro was read.
+  for (genvar b = 0; b < BUFFERS; b++) begin : gen_read_gates
+    vsu_clock_gate u_vertex_read_gate (
+      .clk(clk),
+      .enable(vertex_capture_q[b]),
+      .test_enable(scan_en),
+      .gated_clk(vertex_read_clk[b])
+    );
+
+    vsu_clock_gate u_triangle_read_gate (
+      .clk(clk),
+      .enable(triangle_capture_q[b]),
+      .test_enable(scan_en),
+      .gated_clk(triangle_read_clk[b])
+    );
+  end
+
+  always_ff @(posedge vertex_read_clk[0]) begin
+    vertex_read_q_0 <= vertex_read_data[0];
+  end
+
+  always_ff @(posedge vertex_read_clk[1]) begin
+    vertex_read_q_1 <= vertex_read_data[1];
+  end
+
+  always_ff @(posedge triangle_read_clk[0]) begin
+    triangle_read_q_0 <= triangle_read_data[0];
+  end
+
+  always_ff @(posedge triangle_read_clk[1]) begin
+    triangle_read_q_1 <= triangle_read_data[1];
+  end
+
   // BEAT ASSEMBLY
   // Triangle beats collect four macro words in the output register with drn_valid low.
   always_comb begin
@@ -684,8 +735,11 @@ module vsu_batch_writer
     header_word[HEADER_VERTICES_LSB +: COUNT_BITS] = drain_vertex_count_q;
     header_word[HEADER_TRIANGLES_LSB +: COUNT_BITS] = drain_triangle_count_q;
     header_word[HEADER_END_BIT] = drain_end_q;
-    drain_vertex_data = vertex_read_data[drain_pointer_q];
-    drain_triangle_data = token_data_q.zero ? '0 : triangle_read_data[drain_pointer_q];
+    drain_vertex_data = drain_pointer_q ? vertex_read_q_1 : vertex_read_q_0;
+    drain_triangle_data = drain_pointer_q ? triangle_read_q_1 : triangle_read_q_0;
+    if (token_data_q.zero) begin
+      drain_triangle_data = '0;
+    end
     drain_beat_next = drn_data;
     unique case (token_data_q.kind)
       BEAT_HEADER: begin
