@@ -1,0 +1,111 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with 5% OCV and 22 ps setup uncertainty, ideal clocks, in ps. "Placement" slack uses the placement estimate of every wire, "global routes" the layers and lengths of a global-route trial that keeps 25% of every layer back. Overflow is in tracks over that reserve, summed over the layers. No run has reached the clock tree, so hold figures are before hold repair, and no DRC count exists yet. Top figures rest on the placed partition's timing model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 12 10 10 9 10 8 10
+
+   * - Run (record)
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Lane count at first synthesis (``probe_lanes.rst``)
+     - partition
+     - synthesis
+     - -201 (3 lanes)
+     - -95,993
+     - n/a
+     - n/a
+     - n/a
+     - 11,701 cells and macros
+   * - First placement, 6 lanes (``placement_congestion.rst``)
+     - partition
+     - placement
+     - -262
+     - -388,159
+     - -5.7
+     - 47% of die over capacity
+     - n/a
+     - 23,610 core
+   * - First placement, 6 lanes
+     - top
+     - placement
+     - -428
+     - -60,712
+     - -12.1
+     - not run
+     - n/a
+     - 265,255 die
+   * - Congestion fixes, 3 lanes (``placement_congestion.rst``)
+     - partition
+     - placement
+     - +19.5
+     - 0
+     - -5.8
+     - 962
+     - n/a
+     - 19,778 core
+   * - Congestion fixes, 3 lanes
+     - top
+     - placement
+     - -526 (scan ports timed in func)
+     - -7,138
+     - -3.0
+     - 0
+     - n/a
+     - 226,969 die
+   * - Slack on global routes, commit fb8aec0 before its port regions (``top_port_regions.rst``)
+     - partition
+     - global route
+     - -133 (placement +13)
+     - -19,932
+     - -5.7
+     - 3,153
+     - n/a
+     - 19,778 core
+   * - Slack on global routes, same run
+     - top
+     - global route
+     - -91 (placement -468)
+     - -3,131
+     - +28.6
+     - about 80
+     - n/a
+     - 226,969 die
+   * - Port registers in regions at the pins (``top_port_regions.rst``)
+     - top
+     - global route
+     - -58.9
+     - -278
+     - -3.2
+     - about 80
+     - n/a
+     - 226,969 die
+   * - Handshake pins mid-bus, in_ready copy, commit fb8aec0 (``top_port_regions.rst``)
+     - top
+     - global route
+     - -29.4 (placement -535)
+     - -106
+     - -3.3
+     - 78
+     - n/a
+     - 226,969 die
+   * - Read registers at the buffer macros, commit 802072a
+     - partition
+     - global route
+     - -150 (placement +18)
+     - -23,151
+     - -5.8
+     - 3,153
+     - n/a
+     - 19,778 core
+
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of the congestion-fix run (partition) and of commit fb8aec0 (top).
