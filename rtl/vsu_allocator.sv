@@ -63,6 +63,7 @@ module vsu_allocator
   logic [D-1:0]             flight_triangle;
   logic [D-1:0]             flight_end;
   logic [D-1:0]             flight_stale;
+  logic [D-1:0]             flight_stale_head;          // copy of flight_stale for the head selects
   logic [INDEX_BITS-1:0]    flight_index [D][3];
   logic [BANK_BITS-1:0]     flight_bank [D][3];
   logic [ENTRY_BITS-1:0]    flight_address [D][3];
@@ -93,6 +94,7 @@ module vsu_allocator
   logic [D-1:0]             entry_over;
   logic [2:0]               entry_miss [D];
   logic [1:0]               entry_misses [D];
+  logic [D-1:0]             entry_over_fresh;
   logic                     ready;
   logic [1:0]               is_triangle;
   logic [1:0]               stale;
@@ -104,10 +106,8 @@ module vsu_allocator
       entry_miss[e] = ~flight_follow[e] & ~flight_hit[e];
       entry_ready[e] = flight_valid[e] & flight_left[e] & (~flight_triangle[e] | ((flight_done[e] | flight_follow[e]) == 3'b111));
       entry_misses[e] = 2'(entry_miss[e][0]) + 2'(entry_miss[e][1]) + 2'(entry_miss[e][2]);
-      if (flight_stale[e]) begin
-        entry_misses[e] = 2'd3;
-      end
-      entry_over[e] = triangles_full | ~fits[entry_misses[e]];
+      entry_over_fresh[e] = triangles_full | ~fits[entry_misses[e]];
+      entry_over[e] = flight_stale[e] ? (triangles_full | ~fits[3]) : entry_over_fresh[e];
     end
     head_select[0] = head_state;
     head_select[1] = {head_state[D-2:0], head_state[D-1]};
@@ -115,7 +115,7 @@ module vsu_allocator
     ready = |(head_select[0] & entry_ready);
     for (int t = 0; t < 2; t++) begin
       is_triangle[t] = |(head_select[t] & flight_triangle);
-      stale[t] = |(head_select[t] & flight_stale);
+      stale[t] = |(head_select[t] & flight_stale_head);
       fresh_miss[t] = '0;
       for (int e = 0; e < D; e++) begin
         if (head_select[t][e]) begin
@@ -208,12 +208,9 @@ module vsu_allocator
   logic [1:0]               all_new;
   logic [5:0]               is_new;
   logic [SLOT_BITS-1:0]     open_plus [8];
-  logic [2:0]               rank [6];
-  logic [2:0]               rank_count;
+  logic [SLOT_BITS-1:0]     slot_case [2][6];           // resolved without and with a close
   logic [SLOT_BITS-1:0]     slot [6];
   logic [2:0]               position [6];
-  logic [FLIGHT_BITS-1:0]   distance;
-  logic [1:0]               source;
   logic [1:0]               take;
   logic [2:0]               new_count;
   logic                     take_end;
@@ -247,44 +244,62 @@ module vsu_allocator
       position[p] = new_count;
       new_count = new_count + 3'(is_new[p]);
     end
+  end
 
-    rank_count = '0;
-    for (int t = 0; t < 2; t++) begin
-      for (int k = 0; k < 3; k++) begin
-        rank[3*t+k] = rank_count;
-        rank_count = rank_count + 3'(all_new[t] | fresh_miss[t][k]);
+  // The close settles last of the take terms, so the slots are resolved for
+  // both outcomes and the close picks one at the end.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [1:0]             case_new;
+      logic [2:0]             rank [6];
+      logic [2:0]             rank_count;
+      logic [FLIGHT_BITS-1:0] distance;
+      logic [1:0]             source;
+
+      case_new[0] = stale[0] | (c == 1);
+      case_new[1] = stale[1];
+      rank_count = '0;
+      for (int t = 0; t < 2; t++) begin
+        for (int k = 0; k < 3; k++) begin
+          rank[3*t+k] = rank_count;
+          rank_count = rank_count + 3'(case_new[t] | fresh_miss[t][k]);
+        end
+      end
+
+      // A leader lies at most RECENT entries back, in this triangle, in the other
+      // triangle of this cycle, or among the last entries allocated.
+      distance = '0;
+      source = '0;
+      for (int t = 0; t < 2; t++) begin
+        for (int k = 0; k < 3; k++) begin
+          slot_case[c][3*t+k] = '0;
+          if (case_new[t] || fresh_miss[t][k]) begin
+            slot_case[c][3*t+k] = (c == 1) ? SLOT_BITS'(rank[3*t+k]) : open_plus[rank[3*t+k]];
+          end else if (head_follow[t][k]) begin
+            distance = head_distance[t][k];
+            source = head_source[t][k];
+            for (int d = 1; d <= RECENT; d++) begin
+              if (d > t && int'(distance) == d && source != 2'd3) begin
+                slot_case[c][3*t+k] = recent_slot[d-t-1][source];
+              end
+            end
+            for (int m = 0; m < 3; m++) begin
+              if (m < k && distance == '0 && source == 2'(m)) begin
+                slot_case[c][3*t+k] = slot_case[c][3*t+m];
+              end
+              if (t == 1 && distance == FLIGHT_BITS'(1) && source == 2'(m)) begin
+                slot_case[c][3*t+k] = slot_case[c][m];
+              end
+            end
+          end else begin
+            slot_case[c][3*t+k] = head_slot[t][k];
+          end
+        end
       end
     end
 
-    // A leader lies at most RECENT entries back, in this triangle, in the other
-    // triangle of this cycle, or among the last entries allocated.
-    distance = '0;
-    source = '0;
-    for (int t = 0; t < 2; t++) begin
-      for (int k = 0; k < 3; k++) begin
-        slot[3*t+k] = '0;
-        if (all_new[t] || fresh_miss[t][k]) begin
-          slot[3*t+k] = close ? SLOT_BITS'(rank[3*t+k]) : open_plus[rank[3*t+k]];
-        end else if (head_follow[t][k]) begin
-          distance = head_distance[t][k];
-          source = head_source[t][k];
-          for (int d = 1; d <= RECENT; d++) begin
-            if (d > t && int'(distance) == d && source != 2'd3) begin
-              slot[3*t+k] = recent_slot[d-t-1][source];
-            end
-          end
-          for (int m = 0; m < 3; m++) begin
-            if (m < k && distance == '0 && source == 2'(m)) begin
-              slot[3*t+k] = slot[3*t+m];
-            end
-            if (t == 1 && distance == FLIGHT_BITS'(1) && source == 2'(m)) begin
-              slot[3*t+k] = slot[m];
-            end
-          end
-        end else begin
-          slot[3*t+k] = head_slot[t][k];
-        end
-      end
+    for (int p = 0; p < 6; p++) begin
+      slot[p] = close ? slot_case[1][p] : slot_case[0][p];
     end
   end
 
@@ -360,28 +375,40 @@ module vsu_allocator
   // dropped. The table then misses it later, which costs a duplicate only. The
   // vertex for each bank is chosen within each triangle before the take is
   // known, and the take only enables the write. The second triangle is taken
-  // only with the first, so the first one's vertex wins.
-  logic [5:0]               may_be_new;
-  logic [1:0]               found [TABLE_BANKS];
-  logic [2:0]               chosen [TABLE_BANKS][2];
+  // only with the first, so the first one's vertex wins. Like the slots, the
+  // choice is made for both outcomes of the close, which selects last.
+  logic [1:0]               found [2][TABLE_BANKS];
+  logic [2:0]               chosen [2][TABLE_BANKS][2];
   logic [1:0]               triangle_taken;
+  logic                     write_valid_case [2][TABLE_BANKS];
+  logic [ENTRY_BITS-1:0]    write_address_case [2][TABLE_BANKS];
+  logic [63:0]              write_data_case [2][TABLE_BANKS];
 
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      for (int k = 0; k < 3; k++) begin
-        may_be_new[3*t+k] = all_new[t] | fresh_miss[t][k];
-      end
-    end
     triangle_taken[0] = take != 2'd0 && is_triangle[0];
     triangle_taken[1] = take == 2'd2 && is_triangle[1];
-    for (int b = 0; b < TABLE_BANKS; b++) begin
-      for (int t = 0; t < 2; t++) begin
-        found[b][t] = 1'b0;
-        chosen[b][t] = 3'(3 * t);
-        for (int k = 2; k >= 0; k--) begin
-          if (may_be_new[3*t+k] && new_bank[3*t+k] == BANK_BITS'(b)) begin
-            found[b][t] = 1'b1;
-            chosen[b][t] = 3'(3 * t + k);
+    for (int c = 0; c < 2; c++) begin
+      logic [1:0] case_new;
+      case_new[0] = stale[0] | (c == 1);
+      case_new[1] = stale[1];
+      for (int b = 0; b < TABLE_BANKS; b++) begin
+        for (int t = 0; t < 2; t++) begin
+          found[c][b][t] = 1'b0;
+          chosen[c][b][t] = 3'(3 * t);
+          for (int k = 2; k >= 0; k--) begin
+            if ((case_new[t] || fresh_miss[t][k]) && new_bank[3*t+k] == BANK_BITS'(b)) begin
+              found[c][b][t] = 1'b1;
+              chosen[c][b][t] = 3'(3 * t + k);
+            end
+          end
+        end
+        write_valid_case[c][b] = (triangle_taken[0] & found[c][b][0]) | (triangle_taken[1] & found[c][b][1]);
+        write_address_case[c][b] = '0;
+        write_data_case[c][b] = '0;
+        for (int p = 0; p < 6; p++) begin
+          if ((found[c][b][0] && chosen[c][b][0] == 3'(p)) || (!found[c][b][0] && chosen[c][b][1] == 3'(p))) begin
+            write_address_case[c][b] = new_address[p];
+            write_data_case[c][b] = {9'd0, slot_case[c][p], 1'b1, batch_tag + TAG_BITS'(c), new_index[p]};
           end
         end
       end
@@ -393,19 +420,15 @@ module vsu_allocator
       write_valid <= '0;
     end else begin
       for (int b = 0; b < TABLE_BANKS; b++) begin
-        write_valid[b] <= (triangle_taken[0] & found[b][0]) | (triangle_taken[1] & found[b][1]);
+        write_valid[b] <= close ? write_valid_case[1][b] : write_valid_case[0][b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < TABLE_BANKS; b++) begin
-      for (int p = 0; p < 6; p++) begin
-        if ((found[b][0] && chosen[b][0] == 3'(p)) || (!found[b][0] && chosen[b][1] == 3'(p))) begin
-          write_address[ENTRY_BITS*b +: ENTRY_BITS] <= new_address[p];
-          write_data[64*b +: 64] <= {9'd0, slot[p], 1'b1, write_tag, new_index[p]};
-        end
-      end
+      write_address[ENTRY_BITS*b +: ENTRY_BITS] <= close ? write_address_case[1][b] : write_address_case[0][b];
+      write_data[64*b +: 64] <= close ? write_data_case[1][b] : write_data_case[0][b];
     end
   end
 
@@ -529,14 +552,17 @@ module vsu_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_stale <= '0;
+      flight_stale_head <= '0;
     end else begin
       for (int e = 0; e < D; e++) begin
         if (tag_moves) begin
           flight_stale[e] <= 1'b1;
+          flight_stale_head[e] <= 1'b1;
         end
         for (int w = 0; w < WINDOW_ENTRIES; w++) begin
           if (leave_valid[w] && leave_flight[FLIGHT_BITS*w +: FLIGHT_BITS] == FLIGHT_BITS'(e)) begin
             flight_stale[e] <= leave_mixed[w] | (leave_tag[TAG_BITS*w +: TAG_BITS] != batch_tag) | tag_moves;
+            flight_stale_head[e] <= leave_mixed[w] | (leave_tag[TAG_BITS*w +: TAG_BITS] != batch_tag) | tag_moves;
           end
         end
       end

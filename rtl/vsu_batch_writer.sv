@@ -132,7 +132,14 @@ module vsu_batch_writer
   // MACRO PINS
   logic                             vertex_write [BUFFERS];
   logic [VERTEX_ADDRESS_BITS-1:0]   vertex_write_address [BUFFERS];
-  logic [VERTEX_WORD_BITS-1:0]      vertex_write_word [BUFFERS];
+  logic                             vertex_write_backlog [BUFFERS];     // the staged word, not the merged one
+  logic                             vertex_write_q [BUFFERS];
+  logic [VERTEX_ADDRESS_BITS-1:0]   vertex_write_address_q [BUFFERS];
+  logic [VERTEX_LANES-1:0]          vertex_write_backlog_q [BUFFERS];   // one copy per lane, to split the fanout
+  logic [VERTEX_WORD_BITS-1:0]      vertex_merged_q;                    // write stage, shared by both buffers
+  logic [VERTEX_WORD_BITS-1:0]      vertex_backlog_q;
+  logic                             vertex_merged_clk;
+  logic                             vertex_backlog_clk;
   logic                             vertex_read [BUFFERS];
   logic                             vertex_ce_q [BUFFERS];
   logic                             vertex_we_q [BUFFERS];
@@ -157,6 +164,14 @@ module vsu_batch_writer
   logic [VERTEX_WORD_BITS-1:0]      vertex_read_q_1;
   logic [TRIANGLE_WORD_BITS-1:0]    triangle_read_q_0;
   logic [TRIANGLE_WORD_BITS-1:0]    triangle_read_q_1;
+  logic                             vertex_relay_enable_q [BUFFERS];    // read register loaded at the last edge
+  logic                             triangle_relay_enable_q [BUFFERS];
+  logic                             vertex_relay_enable;
+  logic                             triangle_relay_enable;
+  logic                             vertex_relay_clk;
+  logic                             triangle_relay_clk;
+  logic [VERTEX_WORD_BITS-1:0]      vertex_relay_q;
+  logic [TRIANGLE_WORD_BITS-1:0]    triangle_relay_q;
   logic                             write_pending [BUFFERS];
   logic                             waiting_next [BUFFERS];
   logic                             free_next [BUFFERS];
@@ -187,7 +202,9 @@ module vsu_batch_writer
   drain_token_t                     token_issue;
   drain_token_t                     token_read_q;
   drain_token_t                     token_capture_q;
+  drain_token_t                     token_relay_q;
   drain_token_t                     token_data_q;
+  logic                             token_skip;
   logic                             drain_read_vertex;
   logic                             drain_read_triangle;
   logic [STREAM_WIDTH-1:0]          header_word;
@@ -274,7 +291,7 @@ module vsu_batch_writer
     for (int b = 0; b < BUFFERS; b++) begin
       vertex_write[b] = 1'b0;
       vertex_write_address[b] = vertex_current_address;
-      vertex_write_word[b] = vertex_current_word;
+      vertex_write_backlog[b] = 1'b0;
       triangle_write[b] = 1'b0;
       triangle_write_address[b] = triangle_current_address;
       triangle_write_word[b] = triangle_current_word;
@@ -283,7 +300,7 @@ module vsu_batch_writer
       end else if (vertex_stage_dirty_q && (vertex_stage_owner_q == 1'(b))) begin
         vertex_write[b] = 1'b1;
         vertex_write_address[b] = vertex_count_q[b][VERTEX_ADDRESS_BITS+2:3];
-        vertex_write_word[b] = vertex_stage_q;
+        vertex_write_backlog[b] = 1'b1;
       end
       if (triangle_items && (target == 1'(b))) begin
         triangle_write[b] = 1'b1;
@@ -345,10 +362,10 @@ module vsu_batch_writer
 
   // CHANGED WORDS STILL TO BE WRITTEN
   // Only registered terms are used. A closing buffer takes no allocation, so a write still owed to it
-  // is either at its macro pins now or in the dirty staging word.
+  // is in the vertex write stage, at its macro pins now or in the dirty staging word.
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      write_pending[b] = vertex_we_q[b] || triangle_we_q[b];
+      write_pending[b] = vertex_write_q[b] || vertex_we_q[b] || triangle_we_q[b];
       if (vertex_stage_dirty_q && (vertex_stage_owner_q == 1'(b))) begin
         write_pending[b] = 1'b1;
       end
@@ -556,7 +573,7 @@ module vsu_batch_writer
         end
       end
       DRAIN_FLUSH: begin
-        if (!token_read_q.valid && !token_capture_q.valid && !token_data_q.valid) begin
+        if (!token_read_q.valid && !token_capture_q.valid && !token_relay_q.valid && !token_data_q.valid) begin
           drain_done = 1'b1;
           drain_phase_next = DRAIN_IDLE;
         end
@@ -566,6 +583,10 @@ module vsu_batch_writer
       end
     endcase
   end
+
+  // A header-only batch reads no macro, so its header skips the relay stage, which the header finds
+  // empty as it leads its batch. Runs of empty batches, as at the ends of draws, drain a cycle faster.
+  assign token_skip = token_capture_q.valid && token_capture_q.last && (token_capture_q.kind == BEAT_HEADER);
 
   // Credits that arrive with the grant, or while no drain is active, are dropped.
   always_comb begin
@@ -583,13 +604,15 @@ module vsu_batch_writer
       drain_credits_q <= '0;
       token_read_q <= '0;
       token_capture_q <= '0;
+      token_relay_q <= '0;
       token_data_q <= '0;
     end else begin
       drain_phase_q <= drain_phase_next;
       drain_credits_q <= drain_credits_next;
       token_read_q <= token_issue;
       token_capture_q <= token_read_q;
-      token_data_q <= token_capture_q;
+      token_relay_q <= token_skip ? '0 : token_capture_q;
+      token_data_q <= token_skip ? token_capture_q : token_relay_q;
     end
   end
 
@@ -611,10 +634,57 @@ module vsu_batch_writer
     end
   end
 
+  // VERTEX WRITE STAGE
+  // Vertex writes take one more register, beside the merge, on their way to the pin registers at
+  // the far ends. Both buffers share its words, so the placer keeps them near the merge. The
+  // triangle writes get no such stage, as they sit on the input latency limit.
+  vsu_clock_gate u_vertex_merged_gate (
+    .clk(clk),
+    .enable(vertex_items),
+    .test_enable(scan_en),
+    .gated_clk(vertex_merged_clk)
+  );
+
+  vsu_clock_gate u_vertex_backlog_gate (
+    .clk(clk),
+    .enable(vertex_stage_dirty_q),
+    .test_enable(scan_en),
+    .gated_clk(vertex_backlog_clk)
+  );
+
+  always_ff @(posedge vertex_merged_clk) begin
+    vertex_merged_q <= vertex_current_word;
+  end
+
+  always_ff @(posedge vertex_backlog_clk) begin
+    vertex_backlog_q <= vertex_stage_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        vertex_write_q[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        vertex_write_q[b] <= vertex_write[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (vertex_write[b]) begin
+        vertex_write_address_q[b] <= vertex_write_address[b];
+        vertex_write_backlog_q[b] <= {VERTEX_LANES{vertex_write_backlog[b]}};
+      end
+    end
+  end
+
   for (genvar b = 0; b < BUFFERS; b++) begin : gen_buffer_pins
     vsu_clock_gate u_vertex_data_gate (
       .clk(clk),
-      .enable(vertex_write[b]),
+      .enable(vertex_write_q[b]),
       .test_enable(scan_en),
       .gated_clk(vertex_data_clk[b])
     );
@@ -622,7 +692,9 @@ module vsu_batch_writer
     logic [VERTEX_WORD_BITS-1:0] data_q;
 
     always_ff @(posedge vertex_data_clk[b]) begin
-      data_q <= vertex_write_word[b];
+      for (int lane = 0; lane < VERTEX_LANES; lane++) begin
+        data_q[INDEX_BITS*lane +: INDEX_BITS] <= vertex_write_backlog_q[b][lane] ? vertex_backlog_q[INDEX_BITS*lane +: INDEX_BITS] : vertex_merged_q[INDEX_BITS*lane +: INDEX_BITS];
+      end
     end
 
     assign vertex_data_q[b] = data_q;
@@ -636,8 +708,8 @@ module vsu_batch_writer
         vertex_capture_q[b] <= 1'b0;
         triangle_capture_q[b] <= 1'b0;
       end else begin
-        vertex_ce_q[b] <= vertex_write[b] || vertex_read[b];
-        vertex_we_q[b] <= vertex_write[b];
+        vertex_ce_q[b] <= vertex_write_q[b] || vertex_read[b];
+        vertex_we_q[b] <= vertex_write_q[b];
         triangle_ce_q[b] <= triangle_write[b] || triangle_read[b];
         triangle_we_q[b] <= triangle_write[b];
         vertex_capture_q[b] <= vertex_ce_q[b] && !vertex_we_q[b];
@@ -646,7 +718,7 @@ module vsu_batch_writer
     end
 
     always_ff @(posedge clk) begin
-      vertex_address_q[b] <= vertex_write[b] ? vertex_write_address[b] : drain_vertex_address_q;
+      vertex_address_q[b] <= vertex_write_q[b] ? vertex_write_address_q[b] : drain_vertex_address_q;
       triangle_address_q[b] <= triangle_write[b] ? triangle_write_address[b] : drain_triangle_address_q;
       if (triangle_write[b]) begin
         triangle_data_q[b] <= triangle_write_word[b];
@@ -693,8 +765,8 @@ module vsu_batch_writer
 
   // READ CAPTURE
   // Every macro has its own read register, to be placed beside its pins, because the two ping-pong
-  // sides stand at opposite ends of the partition. The drain select works from these registers a
-  // cycle later, and a register is clocked only in the cycle after its macro was read.
+  // sides stand at opposite ends of the partition. A register is clocked only in the cycle after its
+  // macro was read.
   for (genvar b = 0; b < BUFFERS; b++) begin : gen_read_gates
     vsu_clock_gate u_vertex_read_gate (
       .clk(clk),
@@ -727,6 +799,49 @@ module vsu_batch_writer
     triangle_read_q_1 <= triangle_read_data[1];
   end
 
+  // READ RELAY
+  // Read data is registered a second time on its way to the drain pins, which stand far from both
+  // ends. Each read register is masked by its own load flag, which keeps the drain pointer off
+  // this path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        vertex_relay_enable_q[b] <= 1'b0;
+        triangle_relay_enable_q[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        vertex_relay_enable_q[b] <= vertex_capture_q[b];
+        triangle_relay_enable_q[b] <= triangle_capture_q[b];
+      end
+    end
+  end
+
+  assign vertex_relay_enable = vertex_relay_enable_q[0] || vertex_relay_enable_q[1];
+  assign triangle_relay_enable = triangle_relay_enable_q[0] || triangle_relay_enable_q[1];
+
+  vsu_clock_gate u_vertex_relay_gate (
+    .clk(clk),
+    .enable(vertex_relay_enable),
+    .test_enable(scan_en),
+    .gated_clk(vertex_relay_clk)
+  );
+
+  vsu_clock_gate u_triangle_relay_gate (
+    .clk(clk),
+    .enable(triangle_relay_enable),
+    .test_enable(scan_en),
+    .gated_clk(triangle_relay_clk)
+  );
+
+  always_ff @(posedge vertex_relay_clk) begin
+    vertex_relay_q <= ({VERTEX_WORD_BITS{vertex_relay_enable_q[0]}} & vertex_read_q_0) | ({VERTEX_WORD_BITS{vertex_relay_enable_q[1]}} & vertex_read_q_1);
+  end
+
+  always_ff @(posedge triangle_relay_clk) begin
+    triangle_relay_q <= ({TRIANGLE_WORD_BITS{triangle_relay_enable_q[0]}} & triangle_read_q_0) | ({TRIANGLE_WORD_BITS{triangle_relay_enable_q[1]}} & triangle_read_q_1);
+  end
+
   // BEAT ASSEMBLY
   // Triangle beats collect four macro words in the output register with drn_valid low.
   always_comb begin
@@ -735,8 +850,8 @@ module vsu_batch_writer
     header_word[HEADER_VERTICES_LSB +: COUNT_BITS] = drain_vertex_count_q;
     header_word[HEADER_TRIANGLES_LSB +: COUNT_BITS] = drain_triangle_count_q;
     header_word[HEADER_END_BIT] = drain_end_q;
-    drain_vertex_data = drain_pointer_q ? vertex_read_q_1 : vertex_read_q_0;
-    drain_triangle_data = drain_pointer_q ? triangle_read_q_1 : triangle_read_q_0;
+    drain_vertex_data = vertex_relay_q;
+    drain_triangle_data = triangle_relay_q;
     if (token_data_q.zero) begin
       drain_triangle_data = '0;
     end
@@ -749,7 +864,13 @@ module vsu_batch_writer
         drain_beat_next = drain_vertex_data;
       end
       default: begin
-        drain_beat_next[TRIANGLE_WORD_BITS*token_data_q.word +: TRIANGLE_WORD_BITS] = drain_triangle_data;
+        // A constant part-select for each word, in place of one with a variable base: in a
+        // netlist that base becomes a negative shift, which one simulator reads wrongly.
+        for (int word = 0; word < STREAM_WIDTH / TRIANGLE_WORD_BITS; word++) begin
+          if (token_data_q.word == 2'(word)) begin
+            drain_beat_next[TRIANGLE_WORD_BITS*word +: TRIANGLE_WORD_BITS] = drain_triangle_data;
+          end
+        end
       end
     endcase
   end

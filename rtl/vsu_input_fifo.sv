@@ -1,4 +1,4 @@
-// Partition input FIFO of triangle slots and end marks, bypassed when empty.
+// Partition input FIFO of triangle slots and end marks, read from its two front registers.
 module vsu_input_fifo
   import vsu_pkg::*;
 (

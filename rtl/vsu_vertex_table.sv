@@ -49,13 +49,6 @@ module vsu_vertex_table
     end
   end
 
-  // PROBE TAG
-  logic [TAG_BITS-1:0] probe_tag;
-
-  always_ff @(posedge clk) begin
-    probe_tag <= batch_tag;
-  end
-
   for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
 
     // BANK PORTS
@@ -88,6 +81,9 @@ module vsu_vertex_table
     // COMPARE STAGE
     // A read returns the old word when the same edge writes it, so the word written
     // on the read edge and the word written on the compare edge are checked as well.
+    // Each bank keeps its own copy of the probe tag, since the banks are spread
+    // along the edge of the partition.
+    logic [TAG_BITS-1:0]    probe_tag;
     logic                   probe_valid;
     logic [INDEX_BITS-1:0]  probe_index;
     logic [FLIGHT_BITS-1:0] probe_flight;
@@ -110,6 +106,7 @@ module vsu_vertex_table
     end
 
     always_ff @(posedge clk) begin
+      probe_tag <= batch_tag;
       probe_index <= request_index[INDEX_BITS*b +: INDEX_BITS];
       probe_flight <= request_flight[FLIGHT_BITS*b +: FLIGHT_BITS];
       probe_vertex <= request_vertex[2*b +: 2];
