@@ -73,7 +73,7 @@ module vsu_issue
   logic [SLOTS-1:0][PARTITIONS-1:0] issue_mask_q;
   logic [SLOTS-1:0]                 issue_end_q;
   logic [PARTITIONS-1:0][1:0]       issue_need_q;       // entries the pair takes in each partition
-  logic [SLOTS*96-1:0]              issue_index_q;
+  logic [1:0][SLOTS*96-1:0]         issue_index_q;      // one copy for the west columns, one for the east
   logic                             issue_load;
   logic                             issue_clk;
 
@@ -102,8 +102,10 @@ module vsu_issue
     .gated_clk(issue_clk)
   );
 
+  // Column 3 lies about 650 um from the issue stage, so each half of the spine is fed
+  // by a copy of its own, which placement can set between the two.
   always_ff @(posedge issue_clk) begin
-    issue_index_q <= pair_index;
+    issue_index_q <= {2{pair_index}};
   end
 
   // CREDIT COUNTERS
@@ -219,7 +221,7 @@ module vsu_issue
     );
 
     always_ff @(posedge column_clk) begin
-      stage_index_q <= issue_index_q;
+      stage_index_q <= issue_index_q[c / (COLUMNS / 2)];
     end
 
     assign tri_valid[c] = spine_valid_q[c][0];

@@ -152,7 +152,8 @@ module vsu_registers
   end
 
   // PARTITION EVENTS
-  // Captured at the pins, summed per column on the way along the spine, then summed
+  // Captured at the pins, summed per column, passed through a relay register on the
+  // way along the spine (the far column lies 650 um from the counters), then summed
   // over the columns before the counters.
   localparam int COLUMNS = PARTITIONS / 2;
 
@@ -160,6 +161,8 @@ module vsu_registers
   logic [PARTITIONS-1:0]       stall_pin_q;
   logic [COLUMNS-1:0][1:0]     close_column_q;
   logic [COLUMNS-1:0]          stall_column_q;
+  logic [COLUMNS-1:0][1:0]     close_relay_q;     // halfway along the spine
+  logic [COLUMNS-1:0]          stall_relay_q;
   logic [$clog2(PARTITIONS):0] close_count_q;
   logic                        admit_stall_q;
   logic [$clog2(PARTITIONS):0] close_count;
@@ -179,7 +182,7 @@ module vsu_registers
   always_comb begin
     close_count = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      close_count = close_count + ($clog2(PARTITIONS)+1)'(close_column_q[c]);
+      close_count = close_count + ($clog2(PARTITIONS)+1)'(close_relay_q[c]);
     end
   end
 
@@ -187,6 +190,8 @@ module vsu_registers
     if (!reset_n) begin
       close_column_q <= '0;
       stall_column_q <= '0;
+      close_relay_q <= '0;
+      stall_relay_q <= '0;
       close_count_q <= '0;
       admit_stall_q <= 1'b0;
     end else begin
@@ -194,8 +199,10 @@ module vsu_registers
         close_column_q[c] <= 2'(close_pin_q[c]) + 2'(close_pin_q[c + COLUMNS]);
         stall_column_q[c] <= stall_pin_q[c] | stall_pin_q[c + COLUMNS];
       end
+      close_relay_q <= close_column_q;
+      stall_relay_q <= stall_column_q;
       close_count_q <= close_count;
-      admit_stall_q <= |stall_column_q;
+      admit_stall_q <= |stall_relay_q;
     end
   end
 
