@@ -6,7 +6,7 @@ The plan was read against the statement of work before design work began, with o
 
 The review was made at the planned 6 lanes, and its cases keep those figures. The design is now built at 3 lanes (runs/probe_lanes.rst).
 
-The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator on the RTL of commit a8f9ce6 with the partition timing changes made after it, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
+The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator on the RTL of commit 50f19e8, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
 
 .. list-table:: Runs and results
    :header-rows: 1
@@ -17,7 +17,7 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
      - Result
    * - ``+test=workload``
      - the workload of the interface specification, throughput goal checked
-     - passes, 1575 triangles per 1000 cycles against 750
+     - passes, 1566 triangles per 1000 cycles against 750
    * - ``+test=limits``
      - closes on both limits at every alignment, pairs straddling a close, indices sharing a bank, lone and paired beats at every word alignment
      - passes

@@ -489,7 +489,7 @@ Every access has at least one wait state. With the APB domain out of reset and `
 
 Counters are 32 bits wide and wrap. Each is held in four 8-bit segments, and a segment takes the carry of the one below it a cycle late. The ``clk`` side performs an access only in a cycle with no carry pending, so a read never sees a torn value. Upper bits of the split registers read 0.
 
-A counter sees its events a few cycles late. It counts an event at ``in_*`` or ``out_*`` one or two cycles after the transfer, and an ``evt_close`` or ``evt_stall`` pulse four cycles after the partition drives it. ``COUNTER_CLEAR`` clears the counters one cycle after the write is performed, and an event that reaches a counter in that cycle is lost. An event within a few cycles of the clear can therefore fall on either side of it or be lost. Software clears the counters with the unit idle. After ``rst_n`` rises, ``INPUT_STALLS`` counts from about the fourth ``clk`` edge on, so it can read a few cycles less than a count of stall cycles taken at the pins from the rise of ``rst_n``.
+A counter sees its events a few cycles late. It counts an event at ``in_*`` or ``out_*`` one or two cycles after the transfer, and an ``evt_close`` or ``evt_stall`` pulse five cycles after the partition drives it. ``COUNTER_CLEAR`` clears the counters one cycle after the write is performed, and an event that reaches a counter in that cycle is lost. An event within a few cycles of the clear can therefore fall on either side of it or be lost. Software clears the counters with the unit idle. After ``rst_n`` rises, ``INPUT_STALLS`` counts from about the fourth ``clk`` edge on, so it can read a few cycles less than a count of stall cycles taken at the pins from the rise of ``rst_n``.
 
 A split register written while triangles are in flight takes effect from some later beat, because the input stage compares against its own registered copy. Each beat is binned with either the old or the new value of each split. Software writes the splits between draws with the unit idle.
 

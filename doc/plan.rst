@@ -412,8 +412,8 @@ The goal is ``PROBE_LANES``/4 triangles a cycle on the workload of the interface
      - Value
      - Run
    * - triangles per 1000 cycles
-     - 1575
-     - testbench workload run, 3 lanes, RTL of commit a8f9ce6 with the later partition timing changes
+     - 1566
+     - testbench workload run, 3 lanes, RTL of commit 50f19e8
    * - goal at 3 lanes
      - 750
      -
@@ -429,10 +429,10 @@ The goal is ``PROBE_LANES``/4 triangles a cycle on the workload of the interface
 
 The figure is the same at every lane count, because on this mesh the stream is the limit, not the probes.
 
-* Stream. A drain takes 1 + V/8 + T/2 cycles, because the triangle buffer yields two triangles a word and the drain reads one word a cycle. The strips are 512 quads long, so the row that a strip shares with the one before it has left the table by the time it is probed again, and a batch carries about 0.94 vertices a triangle. A batch of T = 512 then has V of about 480 and drains in about 1 + 60 + 256 = 317 cycles. The next grant goes out only when the last beat of the current batch has been counted at the top, and the grant and its first credit then pass two registers out, the partition's input register and the drain's read pipeline. By the registers of the RTL, the next batch's header reaches its column stage ten cycles after the last beat of the batch before, so nine cycles carry no beat. One stream serves all eight partitions and carries 512 / 326 = 1.57 triangle-bins a cycle, or 1.51 triangles a cycle at 1.037 bins a triangle. The measured figure lies a little above this, because the partitions still hold closed batches when the last beat is accepted. The margin on the goal at 3 lanes is about a factor of two. At 6 lanes the goal would be 1500, and the earlier RTL reached 1599 there (runs/probe_lanes.rst), a margin of about 7%.
-* Partition. The plan estimated two distinct probes a strip triangle and about 1.06 triangles a cycle at 3 lanes. On this mesh every strip triangle shares two indices with the triangles just ahead of it in the window, which merges them, so it needs about one probe. One partition takes the whole input for stretches of 256 triangles with only 16 FIFO entries to buffer it, so the measured 1575 shows that a partition keeps up with the stream's rate at 3 lanes.
+* Stream. A drain takes 1 + V/8 + T/2 cycles, because the triangle buffer yields two triangles a word and the drain reads one word a cycle. The strips are 512 quads long, so the row that a strip shares with the one before it has left the table by the time it is probed again, and a batch carries about 0.94 vertices a triangle. A batch of T = 512 then has V of about 480 and drains in about 1 + 60 + 256 = 317 cycles. The next grant goes out only when the last beat of the current batch has been counted at the top, and the grant and its first credit then pass two registers out, the partition's input register and the drain's read pipeline, whose read registers beside the macros and relay register add two cycles. By the registers of the RTL, the next batch's header reaches its column stage twelve cycles after the last beat of the batch before, so eleven cycles carry no beat. One stream serves all eight partitions and carries 512 / 328 = 1.56 triangle-bins a cycle, or 1.50 triangles a cycle at 1.037 bins a triangle. The measured figure lies a little above this, because the partitions still hold closed batches when the last beat is accepted. The margin on the goal at 3 lanes is about a factor of two. At 6 lanes the goal would be 1500, and the earlier RTL reached 1599 there (runs/probe_lanes.rst), a margin of about 7%.
+* Partition. The plan estimated two distinct probes a strip triangle and about 1.06 triangles a cycle at 3 lanes. On this mesh every strip triangle shares two indices with the triangles just ahead of it in the window, which merges them, so it needs about one probe. One partition takes the whole input for stretches of 256 triangles with only 16 FIFO entries to buffer it, so the measured 1566 shows that a partition keeps up with the stream's rate at 3 lanes.
 * Input FIFO credits. The credit loop, counted in the RTL from the cycle of an issue decision to the cycle in which the returned credit can be used again, is 9 cycles: issue register, spine register, partition input register, FIFO front register (the window takes the entry in that cycle), the FIFO's credit register, the partition's output register, the top's pin register, the return register and the counter. The 16 entries therefore carry 16 / 9 = 1.8 entries a cycle into one partition, not the full two of the port. This lies above the goal, and on the workload the stream limits first.
-* Output FIFO credits. By the registers of the RTL, the loop from a credit to the beat leaving the FIFO's storage is 12 to 14 cycles, depending on the column, inside the 16 beats, so vertex beats drain at one a cycle.
+* Output FIFO credits. By the registers of the RTL, the loop from a credit to the beat leaving the FIFO's storage is 14 to 16 cycles, depending on the column, within the 16 beats, so vertex beats drain at one a cycle.
 
 A workload with strips short enough for the shared row to stay in the table would carry fewer vertices a triangle and drain faster. A workload with more triangles crossing a split carries more triangle-bins through the same stream. The run that counts is the testbench's workload run, which prints the figure, the lane count, the mean bins per triangle and the vertices per triangle.
 
