@@ -58,7 +58,8 @@
       "+test=random",
       "+test=limits",
       "+test=backpressure",
-      "+test=end_of_draw"
+      "+test=end_of_draw",
+      "+test=sharing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -168,6 +168,8 @@ module vsu_tb;
         count_beats++;
         last_progress = cycle;
         if (out_last) begin
+          if (test_name == "sharing")
+            check_sharing(batch_beats);
           model.check_batch(batch_beats);
           batch_beats.delete();
           count_batches++;
@@ -932,6 +934,243 @@ module vsu_tb;
     end_test();
   endtask
 
+  // VERTEX SHARING
+  // Plan, partition stage 2: the bank is the low index bits with the top bank bit flipped
+  // by the parity of all the bits above, and the entry folds those upper bits in 6-bit
+  // fields (taken as XOR here). A set base + 0 to 255 with base a multiple of 256 varies
+  // only the lowest field above the bank bits, the others stay fixed, so any such fold
+  // maps the set to distinct entries per bank group, and within a group the low bits give
+  // distinct banks. The bench checks this on the spec hash before use. No collision, every
+  // index written once in its own cycle, then only hits: no duplicate is allowed.
+  localparam int SHARE_SET = 256;
+  int unsigned table_banks = 4;
+  int unsigned bank_bits = 2;
+  int unsigned share_batches [8];
+  int unsigned share_vertices [8];
+  int unsigned share_triangles [8];
+  longint unsigned share_duplicates = 0;
+
+  function automatic int unsigned spec_bank(input int unsigned index);
+    int unsigned upper = index >> bank_bits;
+    int unsigned low = index & (table_banks - 1);
+    return low ^ (($countones(upper) % 2) << (bank_bits - 1));
+  endfunction
+
+  function automatic int unsigned spec_entry(input int unsigned index);
+    int unsigned upper = index >> bank_bits;
+    int unsigned entry = 0;
+    while (upper != 0) begin
+      entry = entry ^ (upper & 63);
+      upper = upper >> 6;
+    end
+    return entry;
+  endfunction
+
+  // Per batch: no index twice, and V equals the distinct indices its triangles use
+  function automatic void check_sharing(logic [255:0] beats [$]);
+    logic [255:0] header = beats[0];
+    int unsigned bin = header[2:0];
+    int unsigned vertices = header[33:24];
+    int unsigned triangles = header[43:34];
+    int unsigned vertex_beats = (vertices + 7) / 8;
+    int unsigned list [$];
+    bit listed [int unsigned];
+    bit used [int unsigned];
+    if (vertices > 512 || triangles > 512 || beats.size() != 1 + vertex_beats + (triangles + 7) / 8)
+      return;
+    for (int i = 0; i < vertices; i++) begin
+      int unsigned index = beats[1 + i/8][32*(i%8) +: 32];
+      if (listed.exists(index)) begin
+        share_duplicates++;
+        fail($sformatf("sharing: bin %0d batch %0d holds index %h twice (slot %0d)", bin, header[23:8], index, i));
+      end
+      listed[index] = 1;
+      list.push_back(index);
+    end
+    for (int j = 0; j < triangles; j++) begin
+      logic [31:0] lane = beats[1 + vertex_beats + j/8][32*(j%8) +: 32];
+      for (int k = 0; k < 3; k++) begin
+        int unsigned slot = lane[9*k +: 9];
+        if (slot < vertices)
+          used[list[slot]] = 1;
+      end
+    end
+    if (used.num() != vertices)
+      fail($sformatf("sharing: bin %0d batch %0d has V %0d for %0d distinct indices", bin, header[23:8], vertices, used.num()));
+    share_batches[bin]++;
+    share_vertices[bin] += vertices;
+    share_triangles[bin] += triangles;
+  endfunction
+
+  task automatic test_sharing();
+    int unsigned set_of [8][$];
+    int unsigned by_bank [8][8][$];
+    int unsigned sent [8];
+    logic [191:0] warm [8][$];
+    int unsigned reuse = 380;
+    deadline = 60000;
+    table_banks = 1;
+    while (table_banks < probe_lanes + 1)
+      table_banks = table_banks * 2;
+    bank_bits = $clog2(table_banks);
+    apb_write(ADDR_CTRL, 1);
+
+    // Sets, one per bin, checked collision free on the spec hash
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned base = (bin + 1) * 32'h0001_0300 & 32'hFFFF_FF00;
+      bit taken [int unsigned];
+      for (int i = 0; i < SHARE_SET; i++) begin
+        int unsigned index = base + i;
+        int unsigned key = spec_bank(index) * 64 + spec_entry(index);
+        if (taken.exists(key))
+          fail($sformatf("bench: index %h collides on the spec hash", index));
+        taken[key] = 1;
+        set_of[bin].push_back(index);
+        by_bank[bin][spec_bank(index)].push_back(index);
+      end
+    end
+
+    // Phase 1: three new indices in three banks a triangle, fullest banks first
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned left [8][$];
+      int unsigned written [$];
+      for (int b = 0; b < table_banks; b++)
+        left[b] = by_bank[bin][b];
+      while (1) begin
+        int unsigned order [$];
+        int unsigned index [3];
+        for (int b = 0; b < table_banks; b++)
+          if (left[b].size() != 0)
+            order.push_back(b);
+        if (order.size() == 0)
+          break;
+        order.shuffle();
+        order.rsort() with (left[item].size());
+        if (order.size() >= 3) begin
+          for (int k = 0; k < 3; k++) begin
+            int unsigned at = $urandom_range(left[order[k]].size() - 1);
+            index[k] = left[order[k]][at];
+            left[order[k]].delete(at);
+          end
+        end else begin
+          // Last new indices, padded with old ones of other banks
+          int n = 0;
+          for (int k = 0; k < order.size(); k++) begin
+            int unsigned at = $urandom_range(left[order[k]].size() - 1);
+            index[n++] = left[order[k]][at];
+            left[order[k]].delete(at);
+          end
+          foreach (written[w])
+            if (n < 3 && spec_bank(written[w]) != spec_bank(index[0])
+                && (n < 2 || spec_bank(written[w]) != spec_bank(index[1])))
+              index[n++] = written[w];
+        end
+        index.shuffle();
+        foreach (index[k])
+          written.push_back(index[k]);
+        warm[bin].push_back(triangle_in_bin(bin, index[0], index[1], index[2]));
+      end
+    end
+
+    // Bins k and k+4 share a beat, each bin one triangle every six cycles
+    for (int n = 0; n < warm[0].size(); n++) begin
+      for (int col = 0; col < 4; col++)
+        if (n < warm[col].size() || n < warm[col + 4].size())
+          send_beat(n < warm[col].size() ? warm[col][n] : empty_slot(),
+                    n < warm[col + 4].size() ? warm[col + 4][n] : empty_slot());
+      send_beat(empty_slot(), empty_slot());
+      send_beat(empty_slot(), empty_slot());
+    end
+    for (int bin = 0; bin < 8; bin++)
+      sent[bin] = warm[bin].size();
+    wait_sent();
+    wait_cycles(200);
+
+    // Phase 2: full rate, only hits, one bin after another
+    for (int bin = 0; bin < 8; bin++) begin
+      logic [191:0] list [$];
+      int unsigned recent [$];
+      for (int t = 0; t < reuse; t++) begin
+        int unsigned index [3];
+        int unsigned kind = $urandom_range(99);
+        int unsigned bank = $urandom_range(table_banks - 1);
+        for (int k = 0; k < 3; k++)
+          index[k] = set_of[bin][$urandom_range(SHARE_SET - 1)];
+        if (kind < 25) begin
+          // all three in one bank
+          for (int k = 0; k < 3; k++)
+            index[k] = by_bank[bin][bank][$urandom_range(by_bank[bin][bank].size() - 1)];
+        end else if (kind < 40) begin
+          // two in one bank
+          index[0] = by_bank[bin][bank][$urandom_range(by_bank[bin][bank].size() - 1)];
+          index[1] = by_bank[bin][bank][$urandom_range(by_bank[bin][bank].size() - 1)];
+        end else if (kind < 52) begin
+          // repeat inside the triangle
+          index[$urandom_range(2)] = index[$urandom_range(2)];
+          if (kind < 44)
+            index = '{index[0], index[0], index[0]};
+        end else if (kind < 80 && recent.size() >= 3) begin
+          // repeats from the last triangles, across slots and beats
+          int unsigned reach = (kind < 66) ? 3 : recent.size();
+          int unsigned count = $urandom_range(1, 3);
+          for (int k = 0; k < count; k++)
+            index[k] = recent[recent.size() - 1 - $urandom_range(reach - 1)];
+        end else if (kind < 90) begin
+          // same low bits, other parity
+          int unsigned a = index[0];
+          foreach (set_of[bin][i])
+            if ((set_of[bin][i] & (table_banks - 1)) == (a & (table_banks - 1)) && spec_bank(set_of[bin][i]) != spec_bank(a)) begin
+              index[1] = set_of[bin][i];
+              if ($urandom_range(1))
+                break;
+            end
+        end
+        index.shuffle();
+        foreach (index[k])
+          recent.push_back(index[k]);
+        while (recent.size() > 15)
+          void'(recent.pop_front());
+        list.push_back(triangle_in_bin(bin, index[0], index[1], index[2]));
+      end
+      sent[bin] += list.size();
+      send_list(list);
+    end
+
+    send_end();
+
+    // Phase 3, next draw: new indices shared only inside one beat, so the window merges them
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned fresh_set [$] = set_of[bin];
+      fresh_set.shuffle();
+      while (fresh_set.size() >= 4) begin
+        int unsigned a = fresh_set.pop_front();
+        int unsigned b = fresh_set.pop_front();
+        int unsigned c = fresh_set.pop_front();
+        int unsigned d = fresh_set.pop_front();
+        case ($urandom_range(3))
+          0: send_beat(triangle_in_bin(bin, a, b, c), triangle_in_bin(bin, c, b, d));
+          1: send_beat(triangle_in_bin(bin, a, a, b), triangle_in_bin(bin, b, c, d));
+          2: send_beat(triangle_in_bin(bin, a, b, a), triangle_in_bin(bin, d, a, c));
+          default: send_beat(triangle_in_bin(bin, a, b, c), triangle_in_bin(bin, d, a, a));
+        endcase
+        sent[bin] += 2;
+      end
+    end
+    send_end();
+    wait_idle();
+    check_counters();
+
+    // Two flagged batches a bin, each index of the set once in each
+    for (int bin = 0; bin < 8; bin++) begin
+      if (share_batches[bin] != 2 || share_vertices[bin] != 2 * SHARE_SET || share_triangles[bin] != sent[bin])
+        fail($sformatf("sharing: bin %0d gave %0d batches, V %0d, T %0d (2, %0d, %0d expected)", bin,
+                       share_batches[bin], share_vertices[bin], share_triangles[bin], 2 * SHARE_SET, sent[bin]));
+    end
+    $display("sharing: %0d banks, %0d triangles a bin (%0d warm-up, %0d reuse), %0d vertices a bin, %0d duplicates",
+             table_banks, sent[0], warm[0].size(), reuse, share_vertices[0], share_duplicates);
+    finish_run();
+  endtask
+
   // MAIN RESET
   // rst_n falls between clock edges in mid-traffic with a register access under way.
   // Accesses during the reset end with pslverr, and the first access after it sees the
@@ -1056,6 +1295,7 @@ module vsu_tb;
       "tag_wrap": test_tag_wrap();
       "backpressure": test_backpressure();
       "end_of_draw": test_end_of_draw();
+      "sharing": test_sharing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
