@@ -211,10 +211,12 @@ bench:
 	done; \
 	test -z "$$failed"
 
+# The sign-off command's checks of the sources: lock, design, bench and mutants.
+SIGNOFF_JOBS ?= 8
 .PHONY: bench-signoff
 bench-signoff:
-	signoff run signoff/vsu_partition.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_partition.bench
-	signoff run signoff/vsu_top.toml --only lock,design,bench --out $(BUILD)/signoff/vsu_top.bench
+	signoff run signoff/vsu_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_partition.bench
+	signoff run signoff/vsu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_top.bench
 
 # OWN CHECKS
 # The floorplan and scan targets of each placed level, the same check on
@@ -244,9 +246,11 @@ check-floorplan-faults: $(BUILD)/partition/place.odb
 	  echo "fault $$name fails $$item"; \
 	done
 
+# The routed partition's figures join the gate once its final stage has run.
 check-slack: $(BUILD)/partition/place.odb $(BUILD)/top/place.odb
 	$(PYTHON) checks/slack_gate.py signoff/pending \
-	  $(BUILD)/partition/reports/place_summary.txt:partition $(BUILD)/top/reports/place_summary.txt:top
+	  $(BUILD)/partition/reports/place_summary.txt:partition $(BUILD)/top/reports/place_summary.txt:top \
+	  $(if $(wildcard $(BUILD)/partition/final.def),$(BUILD)/partition/reports/final_summary.txt:partition:final)
 
 check-latency:
 	LATENCY_FILES=tb/vsu_tb.f tests/latency/run.sh
@@ -258,7 +262,8 @@ check-tag-wrap:
 # .ci/run calls these one by one, so that one failure does not hide the rest.
 CI_STEPS := bench-signoff check-latency check-tag-wrap \
   synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition placed-views-partition \
-  synth-top place-top check-floorplan-top early-top check-slack
+  synth-top place-top check-floorplan-top early-top \
+  cts-partition route-partition final-partition check-slack
 .PHONY: ci ci-steps
 ci-steps:
 	@echo $(CI_STEPS)

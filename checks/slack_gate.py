@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Fails on negative placed slack that signoff/pending does not list.
+"""Fails on negative slack or router violations that signoff/pending does not list.
 
-Usage: slack_gate.py PENDING SUMMARY:LEVEL [SUMMARY:LEVEL ...]
-Each summary holds lines 'NAME VALUE' in ps. A negative setup or hold figure
-passes only where the pending list has a row placement_setup_LEVEL or
-placement_hold_LEVEL. A missing file or an unread line fails.
+Usage: slack_gate.py PENDING SUMMARY:LEVEL[:STAGE] ...
+Each summary holds lines 'NAME VALUE'. Every NAME ending in _wns_ps that is
+negative, and a nonzero router_violations, pass only where the pending list
+has a row STAGE_FIGURE_LEVEL, FIGURE being NAME without _wns_ps (STAGE is
+placement by default: placement_setup_partition). A missing file, an unread
+line or a summary without slack figures fails.
 """
 import sys
 
@@ -29,9 +31,8 @@ def read_summary(path):
             if len(words) != 2:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             figures[words[0]] = float(words[1])
-    for name in ("setup_wns_ps", "hold_wns_ps"):
-        if name not in figures:
-            raise ValueError(f"{path}: no {name}")
+    if not any(name.endswith("_wns_ps") for name in figures):
+        raise ValueError(f"{path}: no slack figure")
     return figures
 
 
@@ -43,19 +44,28 @@ def main(argv):
     failed = 0
     passed = 0
     for item in argv[2:]:
-        path, level = item.rsplit(":", 1)
+        parts = item.split(":")
+        path, level = parts[0], parts[1]
+        stage = parts[2] if len(parts) > 2 else "placement"
         figures = read_summary(path)
-        for kind in ("setup", "hold"):
-            slack = figures[f"{kind}_wns_ps"]
-            key = f"placement_{kind}_{level}"
-            if slack >= 0:
-                print(f"pass  {key}: {slack:.1f} ps")
+        checks = []
+        for name, value in sorted(figures.items()):
+            if name.startswith("placement_"):
+                continue
+            if name.endswith("_wns_ps"):
+                checks.append((name[: -len("_wns_ps")], value, value >= 0, "ps"))
+            elif name == "router_violations":
+                checks.append((name, value, value == 0, ""))
+        for figure, value, good, unit in checks:
+            key = f"{stage}_{figure}_{level}"
+            if good:
+                print(f"pass  {key}: {value:g} {unit}")
                 passed += 1
             elif key in pending:
-                print(f"open  {key}: {slack:.1f} ps, listed in {argv[1]}")
+                print(f"open  {key}: {value:g} {unit}, listed in {argv[1]}")
                 passed += 1
             else:
-                print(f"FAIL  {key}: {slack:.1f} ps and no pending row")
+                print(f"FAIL  {key}: {value:g} {unit} and no pending row")
                 failed += 1
     print(f"slack gate: {passed} passed, {failed} failed")
     return 1 if failed else 0
@@ -64,6 +74,6 @@ def main(argv):
 if __name__ == "__main__":
     try:
         sys.exit(main(sys.argv))
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  slack gate: {error}")
         sys.exit(1)

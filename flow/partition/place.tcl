@@ -8,6 +8,52 @@ set_wire_values
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+# READ REGISTERS BESIDE THEIR MACROS
+# Registers that an SRAM's read data drives directly go into a region along
+# the macro's pin edge, as wide as a fifth of the macro. Left free, the west
+# macros' registers went east to the relay multiplexer, 100 to 170 um away.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  set members {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend members $inst
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set box [$macro getBBox]
+  set width [expr {([$box xMax] - [$box xMin]) / 5}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $width}]
+  } else {
+    set x0 [expr {[$box xMin] - $width}]
+    set x1 [$box xMin]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+  set region [odb::dbRegion_create $block read_$name]
+  odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+  set group [odb::dbGroup_create $region read_$name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "%d read registers of %s in %.1f..%.1f um" [llength $members] [$macro getName] [expr {double($x0)/$dbu}] [expr {double($x1)/$dbu}]]
+}
+
+
 # GLOBAL PLACEMENT
 # The cells take about half of the area that the macros and halos leave free.
 # A target of 0.60 spreads the allocator and probe logic into the empty

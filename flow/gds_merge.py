@@ -1,0 +1,65 @@
+import argparse
+import re
+import sys
+
+import pya
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--allow-empty", default="")
+parser.add_argument("--output", required=True)
+arguments = parser.parse_args()
+
+# LAYOUT FROM THE DEF
+# The LEF files are given by absolute path: the technology file's own list
+# counts from the DEF's folder, and a missing LEF loses the vias with only a
+# warning.
+technology = pya.Technology()
+technology.load(arguments.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(arguments.def_file, options)
+top = layout.top_cell()
+
+macros = set()
+for lef in arguments.lef:
+    with open(lef) as file:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", file.read(), re.M))
+
+# CELL LAYOUTS
+drawn = set()
+for gds in arguments.gds:
+    library = pya.Layout()
+    library.read(gds)
+    drawn.update(cell.name for cell in library.each_cell())
+
+used = {layout.cell(index).name for index in top.each_child_cell()}
+missing = sorted(name for name in used if name in macros and name not in drawn)
+allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
+refused = [name for name in missing if not (allowed and allowed.fullmatch(name))]
+if refused:
+    print("cells without a layout: " + " ".join(refused))
+    sys.exit(1)
+
+# Cells that may have no layout stay as empty cells, not as their LEF abstract.
+for name in missing:
+    layout.cell(name).clear_shapes()
+    print("empty cell " + name)
+
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in arguments.gds:
+    layout.read(gds, gds_options)
+
+# Cells that the GDS files brought but the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+layout.write(arguments.output)
+print(f"wrote {arguments.output}: {len(used)} cell kinds, {len(missing)} empty")
