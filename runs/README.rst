@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner with 5% OCV and 22 ps setup uncertainty, ideal clocks, in ps. "Placement" slack uses the placement estimate of every wire, "global routes" the layers and lengths of a global-route trial that keeps 25% of every layer back. Overflow is in tracks over that reserve, summed over the layers. No run has reached the clock tree, so hold figures are before hold repair, and no DRC count exists yet. Top figures rest on the placed partition's timing model and are estimates.
+Each row is a run that decided something. Slack is at the slow corner with 5% OCV and 22 ps setup uncertainty, ideal clocks, in ps. "Placement" slack uses the placement estimate of every wire, "global routes" the layers and lengths of a global-route trial that keeps 25% of every layer back. Overflow is in tracks over that reserve, summed over the layers. Hold figures before the partition's routed run are before any clock tree and hold repair. The DRC column is the router's own count. Top figures rest on the placed partition's timing model and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 0
      - n/a
      - 226,969 die
-   * - Slack on global routes, commit fb8aec0 before its port regions (``top_port_regions.rst``)
+   * - First run judged on global routes (``top_port_regions.rst``)
      - partition
      - global route
      - -133 (placement +13)
@@ -98,7 +98,7 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 78
      - n/a
      - 226,969 die
-   * - Read registers at the buffer macros, commit 802072a
+   * - Read registers at the buffer macros, commit 802072a (``partition_pipelining.rst``)
      - partition
      - global route
      - -150 (placement +18)
@@ -107,5 +107,50 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 3,153
      - n/a
      - 19,778 core
+   * - Same commit, first CI run from a clean clone
+     - partition
+     - global route
+     - -248
+     - n/a
+     - -5.8
+     - n/a
+     - n/a
+     - 19,778 core
+   * - Same commit, first CI run from a clean clone
+     - top
+     - global route
+     - -45.0
+     - n/a
+     - -3.2
+     - n/a
+     - n/a
+     - 226,969 die
+   * - Pipelined crossing paths, commit e43b5aa (``partition_pipelining.rst``)
+     - partition
+     - global route
+     - -23.7 (placement +12.9)
+     - -43.1
+     - -5.8
+     - 600 to 760
+     - n/a
+     - 19,778 core
+   * - Read registers in regions at their macros, clock tree, routing, commit b02174a (``partition_routing.rst``)
+     - partition
+     - detailed route, extracted
+     - -46.0 (SS), global routes at placement -38.0
+     - -9,169
+     - +8.8 (FF)
+     - 996
+     - 0
+     - 19,778 core
+   * - Split issue register and event relays, commit 50f19e8 (``partition_pipelining.rst``)
+     - top
+     - global route
+     - -14.5
+     - -54.5
+     - -3.4
+     - about 130
+     - n/a
+     - 226,969 die
 
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of the congestion-fix run (partition) and of commit fb8aec0 (top).
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top).
