@@ -335,7 +335,7 @@ module vsu_tb;
              count_triangles, count_draws, count_batches, count_beats, count_input_stalls, value);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic logic [191:0] make_slot(input int unsigned a, input int unsigned b, input int unsigned c,
                                              input int unsigned x_min, input int unsigned y_min,
                                              input int unsigned x_max, input int unsigned y_max,
