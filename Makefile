@@ -258,9 +258,16 @@ check-latency:
 check-tag-wrap:
 	tests/tag_wrap/run.sh
 
+# The four-state reset check, and the same run without a reset, which must fail.
+.PHONY: check-reset-x
+check-reset-x:
+	tests/reset_x/run.sh
+	@if tests/reset_x/run.sh +reset_cycles=0 > /dev/null; then echo "reset check passed a run without reset"; exit 1; fi
+	@echo "reset check fails without reset, as it must"
+
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one, so that one failure does not hide the rest.
-CI_STEPS := bench-signoff check-latency check-tag-wrap \
+CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x \
   synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition placed-views-partition \
   synth-top place-top check-floorplan-top early-top \
   cts-partition route-partition final-partition check-slack
