@@ -20,7 +20,8 @@ space := $(empty) $(empty)
 # The checker refuses paths through a link and inputs in its working folder, so
 # it runs in the real folder with its inputs one folder below. scan_en is held
 # at 0. Once the chains are stitched, the scan outputs must also be taken off
-# the reference (--remove-port) and off a copy of the netlist. The resets are
+# the reference (--remove-port) and off a copy of the netlist. Data registers
+# without a reset start equal in both designs once the reset has acted. The resets are
 # held for four clocks, which covers the two synchronizer stages and the
 # partitions' reset register.
 EQUIV_THREADS ?= 8
@@ -55,6 +56,7 @@ printf '%s\n' \
   "$$(sed -n 's/^# the job needs //p' $(4)/hints.lec)" \
   "threads: $(EQUIV_THREADS)" \
   "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
+  "unset_registers: chosen_after_reset" \
   "report_json: report.json" \
   $(if $(word 2,$(6)),"control_rule: off") > $(5)/job.yaml
 cd "$$(realpath $(5))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1 && status=0 || status=$$?; tail -5 equiv.log; exit $$status; }
