@@ -152,5 +152,32 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - about 130
      - n/a
      - 226,969 die
+   * - CI run from a clean clone, commit 99d9248
+     - partition
+     - detailed route, extracted
+     - -66.0 (SS), global routes at placement -35.5
+     - n/a
+     - +10.0 (FF)
+     - n/a
+     - 0
+     - 19,778 core
+   * - CI run from a clean clone, commit 99d9248
+     - top
+     - global route
+     - -102.4 (``out_ready`` into the output FIFO's head control)
+     - n/a
+     - -3.5
+     - n/a
+     - n/a
+     - 226,969 die
+   * - ``out_ready`` cone in the output port region
+     - top
+     - global route
+     - +5.1
+     - 0
+     - -3.2
+     - n/a
+     - n/a
+     - 226,969 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top).

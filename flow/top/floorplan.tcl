@@ -227,7 +227,7 @@ proc port_region {name x0 x1 ports} {
 }
 
 port_region input_ports $west_end [expr {$center_x - $channel / 2 - 1.0}] [concat in_ready in_valid [port_bits in_data]]
-port_region output_ports [expr {$center_x + $channel / 2 + 1.0}] $east_end [concat out_valid out_last [port_bits out_data]]
+port_region output_ports [expr {$center_x + $channel / 2 + 1.0}] $east_end [concat out_valid out_ready out_last [port_bits out_data]]
 
 source $flow_dir/top/pdn.tcl
 write_db $::env(OUTPUT)
