@@ -5,14 +5,14 @@
 OPENROAD ?= openroad
 
 partition_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/partition/pdn.tcl
-partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl
+partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow/placed_timing.tcl
 partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_route_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/gds_merge.py
 
 top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt
 top_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/top/pdn.tcl $(top_PIN_FILES)
-top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl
+top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow/placed_timing.tcl
 
 # PARTITION VIEWS
 # Abstract LEF and a Liberty model for each corner, each in a session of its
