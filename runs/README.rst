@@ -179,5 +179,23 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - n/a
      - n/a
      - 226,969 die
+   * - CI run from a clean clone, commit 04de191
+     - partition
+     - detailed route, extracted
+     - -35.3 (SS), global routes at placement -33.4
+     - n/a
+     - +9.8 (FF)
+     - n/a
+     - 0
+     - 19,778 core
+   * - CI run from a clean clone, commit 04de191
+     - top
+     - global route
+     - -189.4 (input register to ``in_ready_q`` through the issue decision)
+     - -4,096
+     - -3.6
+     - n/a
+     - n/a
+     - 226,969 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top).
