@@ -222,7 +222,7 @@ The bins are set by four registers, ``SPLIT_X0``, ``SPLIT_X1``, ``SPLIT_X2`` and
 
 Column c is hit when c equals col(``x_min``), or when col(``x_min``) < c <= col(``x_max``). Rows follow the same rule with ``y_min`` and ``y_max``. The triangle goes to every bin k = c + 4r with c and r both hit. A box whose maximum lies below its minimum hits only the column (or row) of its minimum. A coordinate beyond the outer splits falls in the outer bins, so every valid triangle hits at least one bin. The formulas hold whatever the split values are, in any order.
 
-The input register holds the compares of the box against a copy of the split registers kept at the input stage, and the issue cycle forms the bin mask from them.
+The input stage's port register holds the compares of the box against a copy of the split registers kept at the input stage, and the issue cycle forms the bin mask from them.
 
 Bin k covers column k mod 4 and row k div 4. Partitions 0 to 3 form the lower (south) row, west to east, and partitions 4 to 7 the upper row. With the reset splits a bin is 1024 x 1024 pixels.
 
@@ -319,7 +319,7 @@ Input FIFO and credits
 
 Every slot with ``tri_valid`` or ``tri_end`` set takes one entry of the partition's input FIFO. A valid slot with an end bit takes one entry, which holds both. An end bit on a slot without a triangle for this partition makes an entry that holds only the end.
 
-The top keeps a credit counter for each partition, set to ``INPUT_FIFO_DEPTH`` by reset. A pair needs, in partition k, one entry for each slot with ``tri_valid`` or ``tri_end`` set for k. The top issues a pair without end bits only when every partition it hits has credit for its entries. It issues a pair with any end bit only when all eight have credit for theirs. Issue is in order, so a pair that waits holds every pair behind it, and ``in_ready`` falls once the input skid buffer is full.
+The top keeps a credit counter for each partition, set to ``INPUT_FIFO_DEPTH`` by reset. A pair needs, in partition k, one entry for each slot with ``tri_valid`` or ``tri_end`` set for k. The top issues a pair without end bits only when every partition it hits has credit for its entries. It issues a pair with any end bit only when all eight have credit for theirs. Issue is in order, so a pair that waits holds every pair behind it, and ``in_ready`` falls once the input stage holds three pairs. A pair leaves that count one cycle after it is issued.
 
 A partition reports freed entries on ``tri_credit`` as a binary count, at most two a cycle. An entry is freed when the window takes it. The window reads only the FIFO's two front registers, so an entry that arrives into an empty FIFO is taken one cycle after its pin register at the earliest. The FIFO stops freeing entries while the window cannot take them, which is how admission, the end-of-draw barrier and a table clear hold the top.
 

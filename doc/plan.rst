@@ -44,7 +44,8 @@ Top
 
 The top's units sit along the spine between the two rows of partitions, west to east in the order the data flows.
 
-* The input skid buffer takes a slot pair and registers ``in_ready``. The split registers sit with the register block, so the input stage keeps a registered copy of them next to the pins. Each box coordinate is compared with that copy one 4-bit nibble at a time before the input register, because a whole 16-bit compare does not fit behind the port's input delay. The input register holds the nibble results, and the issue cycle joins them into the bin mask.
+* The input stage has its port register and ``in_ready`` in the strip next to the pins, and a queue of three pairs in the spine. The port register loads on every transfer. ``in_ready`` is registered from a count of three credits at the pins. A transfer takes a credit, and the credit comes back through a register one cycle after the issue takes the pair, so no path runs from the pins to the spine and back within a cycle. A credit is used again three cycles after its transfer at the earliest, so three credits keep the port accepting a pair every cycle while the issue takes one every cycle. The issue reads the port register directly when the queue is empty. Every pair is also written into the queue with its bin mask and waits there if it is not taken.
+* The split registers sit with the register block, so the input stage keeps a registered copy of them next to the pins. Each box coordinate is compared with that copy one 4-bit nibble at a time before the port register, because a whole 16-bit compare does not fit behind the port's input delay. The port register holds the nibble results, and the issue cycle joins them into the bin mask.
 * The issue stage keeps a credit counter for each partition's input FIFO. It issues a pair only when every partition that the pair hits has room, and a pair carrying an end of draw only when all eight have room. A full partition therefore stalls the unit only through its credits, and no stall signal has to cross the spine in one cycle. Credits come back through a register at the partition's pins and a second one at the counters, so the spine wire has a cycle to itself.
 * The issue register drives one 192-bit broadcast bus along the spine to four spine registers, one per column, each fed straight from the issue register and shared by the column's two partitions. Every partition is then the same number of cycles from the issue stage.
 * The merger has a stage at each column that takes the beat of the column's lower or upper partition, a choice registered at the grant. A chain of three registered 2:1 stages along the spine joins the columns from west to east and ends at the output FIFO (16 beats and a head register at the pins) in the east half of the spine, above the ``out_*`` pins. Grants are round-robin with the end-of-draw rule of the interface specification, and partition 0 comes first after reset. Beat credits from the output FIFO pace the granted partition. Grant and credit pulses leave through two registers, the second at the partition pins, and the column flags are registered once more before the grant logic. Every grant comes from a choice registered a cycle earlier, so an idle merger grants one cycle after it sees a request.
@@ -343,7 +344,7 @@ Port budgets count from the mean clock arrival at the port registers.
      - 0 to 5.0
      - shift only
 
-The scan ports are set false in ``func``, where ``scan_en`` is held low and they carry nothing, and get 5 ns in ``shift``. The triangle port's input register sits in the spine, so the 441 ps left on it covers the M7 run of about 125 um from the pin to the input register. The output port is driven from registers placed in the strip below the lower row, next to its pins.
+The scan ports are set false in ``func``, where ``scan_en`` is held low and they carry nothing, and get 5 ns in ``shift``. The triangle port's register and ``in_ready`` are placed in the strip below the lower row, next to their pins, so the 441 ps left on the port covers the wire from the pin and the nibble compares. The output port is driven from registers placed in the strip below the lower row, next to its pins.
 
 Every partition port apart from ``clk`` and ``scan_en`` is driven by a flip-flop and captured by a flip-flop next to its pin, so each side needs only clock to output, or setup, and a short wire. The top's side also holds the spine wire from its column register to the pin, so it gets 445 ps (60% of the period), and the partition keeps 296 ps for a flip-flop, a pin buffer and the 22 ps uncertainty. ``scan_en`` is constant in each mode, set by case analysis, and carries no timed path.
 
@@ -366,7 +367,7 @@ The top is timed with the placed partition's timing model in place of the partit
 Latency
 -------
 
-The table counts the registers a triangle passes after the edge that transfers it at ``in_*``, which also loads the input register with the split compares.
+The table counts the registers a triangle passes after the edge that transfers it at ``in_*``, which also loads the port register with the split compares.
 
 .. list-table:: Latency from the input transfer edge to the triangle-buffer write
    :header-rows: 1
@@ -374,7 +375,7 @@ The table counts the registers a triangle passes after the edge that transfers i
 
    * - Stage (register loaded at the end of the cycle)
      - Cycles
-   * - bin mask and credit check from the input register (issue register)
+   * - bin mask and credit check from the port register (issue register)
      - 1
    * - spine register of the column
      - 1

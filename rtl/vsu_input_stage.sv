@@ -1,4 +1,4 @@
-// Triangle input port with a skid buffer and the split compares of each slot.
+// Triangle input port with its split compares, port credits and a queue in the spine.
 module vsu_input_stage
   import vsu_pkg::*;
 (
@@ -55,7 +55,7 @@ module vsu_input_stage
          | (partial.same[3] & partial.same[2] & partial.same[1] & partial.at_least);
   endfunction
 
-  // A slot entry keeps the indices, the end and valid bits and the partial compares of
+  // A port entry keeps the indices, the end and valid bits and the partial compares of
   // the box against the splits.
   typedef struct packed {
     logic                end_of_draw;
@@ -67,11 +67,17 @@ module vsu_input_stage
     logic [95:0]         index;
   } slot_entry_t;
 
-  localparam int ENTRY_WIDTH = SLOTS * $bits(slot_entry_t);
-  localparam int SELECT_COPIES = 24;
-  localparam int KEPT_COPIES = 8;
-  localparam int TAKE_COPIES = 8;
-  localparam int SELECT_SPAN = (ENTRY_WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+  // A queued slot keeps its bin mask instead of the compares.
+  typedef struct packed {
+    logic                  end_of_draw;
+    logic [PARTITIONS-1:0] mask;
+    logic [95:0]           index;
+  } queued_slot_t;
+
+  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUED_WIDTH = SLOTS * $bits(queued_slot_t);
+  localparam int INDEX_COPIES = 8;
+  localparam int INDEX_SPAN = (SLOTS * 96 + INDEX_COPIES - 1) / INDEX_COPIES;
 
   // LOCAL SPLIT COPIES
   // The split registers sit with the APB logic, away from the pins. A split written
@@ -117,139 +123,197 @@ module vsu_input_stage
     assign input_entry[s].index = slot[95:0];
   end
 
-  // HANDSHAKE
-  logic                     in_ready_q;
-  logic                     in_ready_port_q;   // copy that drives the pin alone
-  logic                     accept;
-  logic                     main_valid_q;
-  logic                     skid_valid_q;
-  logic                     main_load;
-  logic                     skid_load;
-  logic                     main_valid_next;
-  logic                     skid_valid_next;
+  // PORT CREDITS
+  // Every accepted pair holds one of QUEUE_DEPTH credits until the issue takes it. The
+  // credit comes back through release_q, so in_ready depends only on registers at the
+  // pins and no cycle runs from the pins to the spine and back. Three credits cover the
+  // three cycles from an accept to the next accept that its credit allows.
+  logic       in_ready_q;
+  logic       in_ready_port_q;   // copy that drives the pin alone
+  logic       accept;
+  logic [1:0] credit_q;
+  logic [1:0] credit_next;
+  logic       release_q;         // a pair was taken at the last edge
 
   // The internal accept is not qualified by the port reset, because a pair taken
   // inside while in_ready is forced low is undone by the region reset one edge later.
   assign in_ready = in_ready_port_q & port_reset_n;
   assign accept = in_valid & in_ready_q;
-
-  // The port accepts only while the skid register is empty, so an accepted pair goes
-  // to the main register when it frees this cycle and to the skid register otherwise.
-  assign skid_load = accept & main_valid_q & !pair_take;
-  assign main_load = (accept & (!main_valid_q | pair_take)) | (pair_take & skid_valid_q);
-
-  always_comb begin
-    main_valid_next = main_valid_q;
-    if (main_load) begin
-      main_valid_next = 1'b1;
-    end else if (pair_take) begin
-      main_valid_next = 1'b0;
-    end
-    skid_valid_next = skid_valid_q;
-    if (skid_load) begin
-      skid_valid_next = 1'b1;
-    end else if (pair_take) begin
-      skid_valid_next = 1'b0;
-    end
-  end
+  assign credit_next = credit_q + 2'(release_q) - 2'(accept);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      credit_q <= 2'(QUEUE_DEPTH);
       in_ready_q <= 1'b0;
       in_ready_port_q <= 1'b0;
+      release_q <= 1'b0;
     end else begin
-      main_valid_q <= main_valid_next;
-      skid_valid_q <= skid_valid_next;
-      in_ready_q <= !skid_valid_next;
-      in_ready_port_q <= !skid_valid_next;
+      credit_q <= credit_next;
+      in_ready_q <= (credit_next != 2'd0);
+      in_ready_port_q <= (credit_next != 2'd0);
+      release_q <= pair_take;
     end
   end
 
-  // MAIN MULTIPLEXER SELECT
-  // The select of the main multiplexer is skid_valid_q, rebuilt for each group of bits
-  // from registers that do not wait for the issue decision. A skid entry stays valid
-  // unless the pair was taken, so skid_valid_q equals skid_kept_q & !take_q.
-  logic [KEPT_COPIES-1:0]   skid_kept_q;   // skid valid, or loaded, if no pair was taken
-  logic [TAKE_COPIES-1:0]   take_q;
-  logic [SELECT_COPIES-1:0] skid_select;
+  // PORT REGISTER
+  // Loaded by the accept alone. The pair stays here for one cycle, in which the issue
+  // takes it if the queue is empty, and is copied into the queue at the next edge.
+  logic                    port_valid_q;
+  logic                    port_clk;
+  slot_entry_t [SLOTS-1:0] port_entry_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_kept_q <= '0;
-      take_q <= '0;
+      port_valid_q <= 1'b0;
     end else begin
-      skid_kept_q <= {KEPT_COPIES{skid_valid_q | (accept & main_valid_q)}};
-      take_q <= {TAKE_COPIES{pair_take}};
+      port_valid_q <= accept;
     end
   end
 
-  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_select
-    assign skid_select[g] = skid_kept_q[g % KEPT_COPIES] & !take_q[g % TAKE_COPIES];
-  end
-
-  // SKID REGISTER
-  logic                    skid_clk;
-  slot_entry_t [SLOTS-1:0] skid_entry_q;
-
-  vsu_clock_gate u_skid_gate (
+  vsu_clock_gate u_port_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(accept),
     .test_enable(scan_en),
-    .gated_clk(skid_clk)
+    .gated_clk(port_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_entry_q <= input_entry;
+  always_ff @(posedge port_clk) begin
+    port_entry_q <= input_entry;
   end
 
-  // MAIN REGISTER
-  // The only logic between in_data and the main register is this multiplexer.
-  logic                    main_clk;
-  slot_entry_t [SLOTS-1:0] main_entry_q;
-  logic [ENTRY_WIDTH-1:0]  main_entry_next;
-  logic [ENTRY_WIDTH-1:0]  skid_bits;
-  logic [ENTRY_WIDTH-1:0]  input_bits;
+  // BIN MASK OF THE PORT PAIR
+  queued_slot_t [SLOTS-1:0] port_slot;
 
-  assign skid_bits = skid_entry_q;
-  assign input_bits = input_entry;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_port_mask
+    vsu_bin_mask u_bin_mask (
+      .valid(port_entry_q[s].valid),
+      .x_min_splits({at_least(port_entry_q[s].x_min_partial[2]),
+                     at_least(port_entry_q[s].x_min_partial[1]),
+                     at_least(port_entry_q[s].x_min_partial[0])}),
+      .x_max_splits({at_least(port_entry_q[s].x_max_partial[2]),
+                     at_least(port_entry_q[s].x_max_partial[1]),
+                     at_least(port_entry_q[s].x_max_partial[0])}),
+      .y_min_split(at_least(port_entry_q[s].y_min_partial)),
+      .y_max_split(at_least(port_entry_q[s].y_max_partial)),
+      .mask(port_slot[s].mask)
+    );
 
-  for (genvar b = 0; b < ENTRY_WIDTH; b++) begin : g_main_bit
-    assign main_entry_next[b] = skid_select[b / SELECT_SPAN] ? skid_bits[b] : input_bits[b];
+    assign port_slot[s].end_of_draw = port_entry_q[s].end_of_draw;
+    assign port_slot[s].index = port_entry_q[s].index;
   end
 
-  vsu_clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_load),
-    .test_enable(scan_en),
-    .gated_clk(main_clk)
-  );
+  // QUEUE IN THE SPINE
+  // Every port pair is written at the write pointer, whether the issue took it or not,
+  // so the entry enables never wait for the issue decision. The read pointer moves with
+  // each pair taken, and a pair taken straight from the port moves both pointers past
+  // its own entry.
+  logic [QUEUE_DEPTH-1:0]                    write_pointer_q;   // one-hot
+  logic [QUEUE_DEPTH-1:0]                    read_pointer_q;    // one-hot
+  logic [QUEUE_DEPTH-1:0]                    read_pointer_moved;
+  logic [1:0]                                stored_q;          // pairs waiting in the queue
+  logic [1:0]                                stored_kept;       // stored_q with the port pair, if none is taken
+  logic [1:0]                                stored_taken;      // the same less a pair taken
+  logic [QUEUE_DEPTH-1:0][QUEUED_WIDTH-1:0]  queue_entry_q;
 
-  always_ff @(posedge main_clk) begin
-    main_entry_q <= main_entry_next;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic                    entry_load;
+    logic                    entry_clk;
+    logic [QUEUED_WIDTH-1:0] stored_pair_q;
+
+    assign entry_load = port_valid_q & write_pointer_q[i];
+
+    vsu_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_pair_q <= port_slot;
+    end
+
+    assign queue_entry_q[i] = stored_pair_q;
+  end
+
+  // The next values are formed both ways from registers, and pair_take, which comes
+  // late from the issue decision, only picks one.
+  assign read_pointer_moved = {read_pointer_q[QUEUE_DEPTH-2:0], read_pointer_q[QUEUE_DEPTH-1]};
+  assign stored_kept = stored_q + 2'(port_valid_q);
+  assign stored_taken = stored_kept - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= QUEUE_DEPTH'(1);
+      read_pointer_q <= QUEUE_DEPTH'(1);
+      stored_q <= 2'd0;
+    end else begin
+      if (port_valid_q) begin
+        write_pointer_q <= {write_pointer_q[QUEUE_DEPTH-2:0], write_pointer_q[QUEUE_DEPTH-1]};
+      end
+      read_pointer_q <= pair_take ? read_pointer_moved : read_pointer_q;
+      stored_q <= pair_take ? stored_taken : stored_kept;
+    end
+  end
+
+  // ISSUE SELECT
+  // One-hot choice between the port register (bit 0) and the queue entries, registered
+  // for the next cycle. The mask and end bits, which lead to the issue decision, have a
+  // copy of their own, and the indices one for each group of bits.
+  logic [QUEUE_DEPTH:0]                     select_kept;
+  logic [QUEUE_DEPTH:0]                     select_taken;
+  logic [QUEUE_DEPTH:0]                     flag_select_q;
+  logic [INDEX_COPIES-1:0][QUEUE_DEPTH:0]   index_select_q;
+
+  assign select_kept = (stored_kept == 2'd0) ? (QUEUE_DEPTH + 1)'(1) : {read_pointer_q, 1'b0};
+  assign select_taken = (stored_taken == 2'd0) ? (QUEUE_DEPTH + 1)'(1) : {read_pointer_moved, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flag_select_q <= (QUEUE_DEPTH + 1)'(1);
+      index_select_q <= {INDEX_COPIES{(QUEUE_DEPTH + 1)'(1)}};
+    end else begin
+      flag_select_q <= pair_take ? select_taken : select_kept;
+      index_select_q <= {INDEX_COPIES{pair_take ? select_taken : select_kept}};
+    end
   end
 
   // TO THE ISSUE STAGE
-  assign pair_valid = main_valid_q;
+  queued_slot_t [SLOTS-1:0]                 flag_pair;
+  logic [SLOTS*96-1:0]                      selected_index;
+  queued_slot_t [QUEUE_DEPTH:0][SLOTS-1:0]  source;
+
+  always_comb begin
+    source[0] = port_slot;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      source[i + 1] = queue_entry_q[i];
+    end
+
+    flag_pair = '0;
+    selected_index = '0;
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (flag_select_q[i]) begin
+          flag_pair[s].end_of_draw |= source[i][s].end_of_draw;
+          flag_pair[s].mask |= source[i][s].mask;
+        end
+        for (int b = 0; b < 96; b++) begin
+          if (index_select_q[(96 * s + b) / INDEX_SPAN][i]) begin
+            selected_index[96 * s + b] |= source[i][s].index[b];
+          end
+        end
+      end
+    end
+  end
+
+  assign pair_valid = port_valid_q | (stored_q != 2'd0);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_pair
-    vsu_bin_mask u_bin_mask (
-      .valid(main_entry_q[s].valid),
-      .x_min_splits({at_least(main_entry_q[s].x_min_partial[2]),
-                     at_least(main_entry_q[s].x_min_partial[1]),
-                     at_least(main_entry_q[s].x_min_partial[0])}),
-      .x_max_splits({at_least(main_entry_q[s].x_max_partial[2]),
-                     at_least(main_entry_q[s].x_max_partial[1]),
-                     at_least(main_entry_q[s].x_max_partial[0])}),
-      .y_min_split(at_least(main_entry_q[s].y_min_partial)),
-      .y_max_split(at_least(main_entry_q[s].y_max_partial)),
-      .mask(pair_mask[s])
-    );
-
-    assign pair_end[s] = main_entry_q[s].end_of_draw;
-    assign pair_index[96*s +: 96] = main_entry_q[s].index;
+    assign pair_end[s] = flag_pair[s].end_of_draw;
+    assign pair_mask[s] = flag_pair[s].mask;
   end
+
+  assign pair_index = selected_index;
 
   // PORT EVENTS
   always_ff @(posedge clk) begin

@@ -22,15 +22,15 @@ module vsu_output_fifo
 );
 
   localparam int POINTER_BITS = $clog2(OUTPUT_FIFO_DEPTH);
+  localparam int BANK_ROWS = OUTPUT_FIFO_DEPTH / 2;
+  localparam int SELECT_COPIES = 16;
 
   // STORAGE
-  // The merger never sends more beats than there are free entries, so a write never
-  // finds the storage full.
-  logic [POINTER_BITS-1:0]                             write_pointer_q;
-  logic [POINTER_BITS-1:0]                             read_pointer_q;
-  logic [POINTER_BITS:0]                               count_q;
-  logic                                                occupied;       // a beat is stored
-  logic [OUTPUT_FIFO_DEPTH-1:0][STREAM_WIDTH:0]        entry_q;
+  // Entry i belongs to bank i mod 2 and row i/2, so consecutive beats alternate
+  // between the banks. The merger never sends more beats than there are free
+  // entries, so a write never finds the storage full.
+  logic [POINTER_BITS-1:0]                      write_pointer_q;
+  logic [OUTPUT_FIFO_DEPTH-1:0][STREAM_WIDTH:0] entry_q;
 
   for (genvar i = 0; i < OUTPUT_FIFO_DEPTH; i++) begin : g_entry
     logic                  entry_load;
@@ -53,32 +53,82 @@ module vsu_output_fifo
     assign entry_q[i] = stored_q;
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q + POINTER_BITS'(write_valid);
+    end
+  end
+
+  // BANK READ PORTS
+  // Each bank offers its oldest unread beat, and the head at the pins picks one by a
+  // bank bit of its own. The rows move one cycle after a load, from loaded_q, which
+  // is in time because the next load after one from a bank comes from the other bank.
+  // out_ready therefore reaches no register of the spine.
+  logic [1:0][BANK_ROWS-1:0]    bank_row_q;   // one-hot, the oldest unread row of each bank
+  logic                         read_bank_q;  // bank of the next row to move
+  logic [1:0][STREAM_WIDTH:0]   bank_beat;
+  logic                         loaded_q;     // the head was loaded at the last edge
+
+  always_comb begin
+    bank_beat = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < BANK_ROWS; r++) begin
+        if (bank_row_q[b][r]) begin
+          bank_beat[b] |= entry_q[2 * r + b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bank_row_q <= {2{BANK_ROWS'(1)}};
+      read_bank_q <= 1'b0;
+    end else if (loaded_q) begin
+      bank_row_q[read_bank_q] <= {bank_row_q[read_bank_q][BANK_ROWS-2:0], bank_row_q[read_bank_q][BANK_ROWS-1]};
+      read_bank_q <= !read_bank_q;
+    end
+  end
+
+  assign storage_pop = loaded_q;
+
   // HEAD REGISTER
-  // The head drives the pins. out_ready steers only the head's clock gate and a few
-  // flags, and never the data multiplexers or the counts. The read pointer and the
-  // count take a load of the head one cycle late, from loaded_q, and are corrected on
-  // the way, so count_q may still hold the beat in the head. The send is not qualified
+  // The head drives the pins. Its load, its count of stored beats and its bank bit
+  // depend only on out_ready and registers beside the pins. The send is not qualified
   // by the port reset, because a send seen inside while out_valid is forced low is
   // undone by the region reset one edge later.
-  logic                    head_valid_q;
-  logic                    head_last_q;
-  logic [STREAM_WIDTH-1:0] head_data_q;
-  logic                    loaded_q;        // the head was loaded at the last edge
-  logic                    send;
-  logic                    head_load;
-  logic                    head_clk;
-  logic [POINTER_BITS-1:0] read_pointer;    // read_pointer_q with the last load
+  logic                     head_valid_q;
+  logic                     head_last_q;
+  logic [STREAM_WIDTH-1:0]  head_data_q;
+  logic [POINTER_BITS:0]    count_q;        // stored beats, with one loaded at the last edge
+  logic [POINTER_BITS:0]    count_next;
+  logic                     count_one_q;    // count_q is one or more
+  logic                     count_two_q;    // count_q is two or more
+  logic                     occupied;       // a stored beat is not yet in the head
+  logic [SELECT_COPIES-1:0] head_bank_q;    // bank of the oldest stored beat, a copy per 16 bits
+  logic                     send;
+  logic                     head_load;
+  logic                     head_clk;
+  logic [STREAM_WIDTH:0]    head_next;
 
   assign out_valid = head_valid_q & port_reset_n;
   assign out_data = head_data_q;
   assign out_last = head_last_q;
 
-  assign read_pointer = read_pointer_q + POINTER_BITS'(loaded_q);
-  assign occupied = (count_q != '0) & !(loaded_q & (count_q == (POINTER_BITS+1)'(1)));
-
   // A full head is replaced only on a send, an empty one whenever a beat is stored.
   assign send = head_valid_q & out_ready;
-  assign head_load = out_ready ? occupied : (occupied & !head_valid_q);
+  assign head_load = occupied & (out_ready | !head_valid_q);
+
+  // The count takes a load one cycle late, from loaded_q, so out_ready reaches only
+  // the head's own registers.
+  assign occupied = loaded_q ? count_two_q : count_one_q;
+  assign count_next = count_q + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(loaded_q);
+
+  for (genvar b = 0; b <= STREAM_WIDTH; b++) begin : g_head_bit
+    assign head_next[b] = head_bank_q[(b % STREAM_WIDTH) / 16] ? bank_beat[1][b] : bank_beat[0][b];
+  end
 
   vsu_clock_gate u_head_gate (
     .clk(clk),
@@ -88,7 +138,7 @@ module vsu_output_fifo
   );
 
   always_ff @(posedge head_clk) begin
-    head_data_q <= entry_q[read_pointer][STREAM_WIDTH-1:0];
+    head_data_q <= head_next[STREAM_WIDTH-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -96,31 +146,20 @@ module vsu_output_fifo
       head_valid_q <= 1'b0;
       head_last_q <= 1'b0;
       loaded_q <= 1'b0;
+      count_q <= '0;
+      count_one_q <= 1'b0;
+      count_two_q <= 1'b0;
+      head_bank_q <= '0;
     end else begin
-      head_valid_q <= out_ready ? occupied : (occupied | head_valid_q);
+      head_valid_q <= occupied | (head_valid_q & !out_ready);
       if (head_load) begin
-        head_last_q <= entry_q[read_pointer][STREAM_WIDTH];
+        head_last_q <= head_next[STREAM_WIDTH];
+        head_bank_q <= ~head_bank_q;
       end
       loaded_q <= head_load;
-    end
-  end
-
-  assign storage_pop = loaded_q;
-
-  // POINTERS
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
-      count_q <= '0;
-    end else begin
-      write_pointer_q <= write_pointer_q + POINTER_BITS'(write_valid);
-      read_pointer_q <= read_pointer;
-      case ({loaded_q, write_valid})
-        2'b10: count_q <= count_q - (POINTER_BITS+1)'(1);
-        2'b01: count_q <= count_q + (POINTER_BITS+1)'(1);
-        default: count_q <= count_q;
-      endcase
+      count_q <= count_next;
+      count_one_q <= (count_next != '0);
+      count_two_q <= (count_next > (POINTER_BITS+1)'(1));
     end
   end
 
