@@ -16,7 +16,8 @@ PYTHON ?= python3
 export PLATFORM_DIR
 
 LEVELS := partition top
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := floorplan place cts route eco final
+ECO_LEVELS := partition
 partition_DESIGN := vsu_partition
 top_DESIGN := vsu_top
 
@@ -105,8 +106,9 @@ $$($(1)_$(2)_OUTPUT): $(STAMPS)/$(1)-$(2).sha
 $(2)-$(1): $$($(1)_$(2)_OUTPUT)
 endef
 
-# Each stage reads the one before it, and the floorplan reads the netlist. The
-# final stage writes the DEF that sign-off reads.
+# Each stage reads the one before it, and the floorplan reads the netlist. A
+# level in ECO_LEVELS has an ECO stage on the routed database, which the final
+# stage reads. The final stage writes the DEF that sign-off reads.
 partition_final_OUTPUT ?= $(BUILD)/partition/final.def
 top_final_OUTPUT ?= $(BUILD)/top/final.def
 $(foreach level,$(LEVELS),\
@@ -114,7 +116,10 @@ $(foreach level,$(LEVELS),\
   $(eval $(call layout_stage,$(level),place,$($(level)_floorplan_OUTPUT)))\
   $(eval $(call layout_stage,$(level),cts,$($(level)_place_OUTPUT)))\
   $(eval $(call layout_stage,$(level),route,$($(level)_cts_OUTPUT)))\
-  $(eval $(call layout_stage,$(level),final,$($(level)_route_OUTPUT))))
+  $(if $(filter $(level),$(ECO_LEVELS)),\
+    $(eval $(call layout_stage,$(level),eco,$($(level)_route_OUTPUT)))\
+    $(eval $(call layout_stage,$(level),final,$($(level)_eco_OUTPUT))),\
+    $(eval $(call layout_stage,$(level),final,$($(level)_route_OUTPUT)))))
 
 # The top needs the partition's views, so its floorplan waits for them.
 $(STAMPS)/top-floorplan.sha: | $(partition_VIEWS)
@@ -152,6 +157,26 @@ views-$(1): $$($(1)_VIEWS)
 gds-$(1): $$($(1)_GDS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_stages,$(level))))
+
+# The partition's hand-off gathers what the top's layout, flat timing and scan
+# simulation read. The SPEF is the same extraction at every corner, since the
+# kit has one set of rules, and the mode constraints come with the common file
+# that they source.
+HANDOFF_DIR := $(BUILD)/handoff/partition
+
+.PHONY: handoff-partition
+handoff-partition: $(partition_final_OUTPUT) $(partition_GDS) $(partition_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(partition_GDS) $(HANDOFF_DIR)/vsu_partition.gds
+	cp $(BUILD)/partition/views/vsu_partition.lef $(HANDOFF_DIR)/vsu_partition.lef
+	cp $(BUILD)/partition/final.v $(HANDOFF_DIR)/vsu_partition.v
+	for corner in slow typical fast; do \
+	  cp $(BUILD)/partition/views/vsu_partition_$$corner.lib $(HANDOFF_DIR)/vsu_partition_$$corner.lib; \
+	  cp $(BUILD)/partition/final_$$corner.spef $(HANDOFF_DIR)/vsu_partition_$$corner.spef; \
+	done
+	cp $(partition_SDC) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum vsu_partition* > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
 # One whole run at a time: the partition first, since the top needs its verdict.
@@ -270,7 +295,7 @@ check-reset-x:
 CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x \
   synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition placed-views-partition \
   synth-top place-top check-floorplan-top early-top \
-  cts-partition route-partition final-partition check-slack
+  cts-partition route-partition eco-partition final-partition check-slack
 .PHONY: ci ci-steps
 ci-steps:
 	@echo $(CI_STEPS)
@@ -293,6 +318,7 @@ clean:
 
 help:
 	@echo "synthesis:   make synth-partition synth-top"
-	@echo "layout:      make {floorplan,place,cts,route,final,views,gds}-{partition,top}"
+	@echo "layout:      make {floorplan,place,cts,route,final,views,gds}-{partition,top}, eco-partition"
 	@echo "checks:      make bench bench-signoff early ci"
+	@echo "hand-off:    make handoff-partition"
 	@echo "sign-off:    make signoff (partition, then top)"

@@ -1,13 +1,15 @@
 # LAYOUT SETTINGS
 # Stage scripts are flow/LEVEL/STAGE.tcl. The floorplan stage of each level
 # also runs its own scan swap or partition placement and its power grid, in the
-# same session, and saves the database before them.
+# same session, and saves the database before them. The partition has an ECO
+# stage between routing and the final stage.
 OPENROAD ?= openroad
 
 partition_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/partition/pdn.tcl
 partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow/placed_timing.tcl
 partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_route_INPUTS = flow/setup.tcl flow/corners.tcl
+partition_eco_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/gds_merge.py
 
 top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt
@@ -16,11 +18,10 @@ top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow
 
 # PARTITION VIEWS
 # Abstract LEF and a Liberty model for each corner, each in a session of its
-# own with that corner alone. The hand-off views come from the final database;
-# the placed views let the top start before the partition is routed, and its
-# figures that rest on them are estimates. The partition has no clock-tree or
-# routing stage yet, so its views come from the placed database.
-partition_VIEWS_FROM = build/partition/place.odb
+# own with that corner alone. The hand-off views come from the final database
+# with its extraction; the placed views let the top start before the partition
+# is routed, and its figures that rest on them are estimates.
+partition_VIEWS_FROM = build/partition/final.def
 partition_VIEWS = build/partition/views/vsu_partition.lef \
   $(foreach corner,slow typical fast,build/partition/views/vsu_partition_$(corner).lib)
 partition_views_INPUTS = flow/setup.tcl flow/partition/views.tcl
@@ -29,7 +30,8 @@ define run_partition_views
 @mkdir -p build/partition/views
 for corner in slow typical fast; do \
   LEVEL=partition DESIGN=vsu_partition BUILD_DIR=build/partition THREADS=$(LAYOUT_THREADS) CORNER=$$corner \
-    INPUT=$(1) VIEWS_DIR=build/partition/views SDC_FUNC=constraints/vsu_partition.func.sdc \
+    INPUT=$(basename $(1)).odb VIEWS_DIR=build/partition/views SDC_FUNC=constraints/vsu_partition.func.sdc \
+    $(if $(filter %/final.def,$(1)),SPEF=$(basename $(1))_$$corner.spef) \
     $(LAYOUT) -log build/partition/views_$$corner.log flow/partition/views.tcl || exit 1; \
 done
 endef
@@ -38,6 +40,10 @@ partition_views_RECIPE = $(call run_partition_views,$(partition_VIEWS_FROM))
 .PHONY: placed-views-partition
 placed-views-partition: build/partition/place.odb
 	$(call run_partition_views,build/partition/place.odb)
+
+# PARTITION GDS
+# The final stage merges the layout with the cells' GDS in its own session.
+partition_gds_RECIPE = test -s $@ && touch $@
 
 # PICTURES
 # Drawn by OpenROAD's own viewer from the placed DEF, off screen, at a scale

@@ -55,14 +55,19 @@ exec $python $flow_dir/gds_merge.py --def $::env(OUTPUT) --tech $platform/KLayou
 puts "gds merge: [expr {[clock seconds] - $start_time}] s"
 
 # EXTRACTED TIMING
-# One extraction serves both corners, since the kit has one set of rules, but
-# each corner reads it for itself: read once for all, the fast corner's hold
-# came out a few picoseconds off.
+# One extraction serves every corner, since the kit has one set of rules. It
+# is written under each corner's name for the views and for flat timing, and
+# under the stage's own name. Each corner reads it for itself: read once for
+# all, the fast corner's hold came out a few picoseconds off.
 set start_time [clock seconds]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stem.spef
+write_spef ${stem}_slow.spef
+foreach name [list ${stem}_typical.spef ${stem}_fast.spef $stem.spef] {
+  file delete -force $name
+  file link -hard $name ${stem}_slow.spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $stem.spef
+  read_spef -corner $corner ${stem}_$corner.spef
 }
 puts "extraction: [expr {[clock seconds] - $start_time}] s"
 

@@ -4,7 +4,9 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_ASAP7* SDF* ICG*}
+# SLVT is free for repair from here on; its share stands in the summary
+# against the 35% limit.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 set reports $::env(BUILD_DIR)/reports
