@@ -16,28 +16,38 @@ SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timesc
 comma := ,
 empty :=
 space := $(empty) $(empty)
-# $(call equiv_recipe,TOP,SOURCES,NETLIST,HINTS,FOLDER,CLOCKS,BLACKBOXES,RESETS)
+# $(call equiv_recipe,TOP,SOURCES,NETLIST,HINTS,FOLDER,CLOCKS,BLACKBOXES,RESETS,X,SCAN_OUTPUTS,SCAN_PINS)
 # The checker refuses paths through a link and inputs in its working folder, so
 # it runs in the real folder with its inputs one folder below. scan_en is held
-# at 0. Once the chains are stitched, the scan outputs must also be taken off
-# the reference (--remove-port) and off a copy of the netlist. Data registers
-# without a reset start equal in both designs once the reset has acted. The resets are
-# held for four clocks, which covers the two synchronizer stages and the
-# partitions' reset register.
+# at 0. Data registers without a reset start equal in both designs once the
+# reset has acted. The resets are held for four clocks, which covers the two
+# synchronizer stages and the partitions' reset register. X is the job's
+# golden_x (free or dont_care).
+#
+# A layout netlist is proved from a copy. Cells without pins (fill, taps) are
+# left out. The outputs in SCAN_OUTPUTS, which the stitched chains drive, are
+# taken off the reference and become wires in the copy. Each INSTANCE.PIN=NET of
+# SCAN_PINS connects a block's scan input in the copy to NET, as in the RTL; the
+# block's own proof shows that its outputs ignore that pin while scan_en is 0.
+# The copy fails if any of these edits finds nothing to change.
+equiv_scan_edits = $(foreach port,$(1),s/,\s*$(port)(?=\s*[,\x29])// or die "no port $(port)\n"; s/^( *)output (\[\d+:\d+\] )?$(port);/$$1wire $$2$(port);/m or die "no output $(port)\n";) \
+  $(foreach pin,$(2),$(call equiv_pin_edit,$(subst ., ,$(firstword $(subst =, ,$(pin)))),$(lastword $(subst =, ,$(pin)))))
+equiv_pin_edit = s/(\b$(firstword $(1)) \x28(?:(?!\x29;).)*?\.$(lastword $(1))\x28)[^\x29]*\x29/$$1$(2)\x29/s or die "no pin $(firstword $(1)).$(lastword $(1))\n";
+
 EQUIV_THREADS ?= 8
 EQUIV_WALL_SECONDS ?= 1800
 EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
 EQUIV = eqcheck
-EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+# SLVT is among them because timing repair of the layout may use it.
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
   $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 define equiv_recipe
 rm -rf $(5) && mkdir -p $(5)/in
-$(EQUIV_REFERENCE) --top $(1) $(foreach box,$(7),--blackbox $(box)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(5)/in/ref.v $(2) > $(5)/reference.log 2>&1
+$(EQUIV_REFERENCE) --top $(1) $(foreach box,$(7),--blackbox $(box)) $(foreach port,$(10),--remove-port $(port)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(5)/in/ref.v $(2) > $(5)/reference.log 2>&1
 cp -r $(4) $(5)/in/hints
-cp $(3) $(5)/in/net.v
+$(if $(10)$(11),perl -0pe 's/^ *\w+ +\S+ \(\);\n//mg; $(call equiv_scan_edits,$(10),$(11))' $(3) > $(5)/in/net.v,cp $(3) $(5)/in/net.v)
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -46,7 +56,7 @@ printf '%s\n' \
   "verilog_design2_top: $(1)" \
   "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
   "mode: replace" \
-  "golden_x: free" \
+  "golden_x: $(9)" \
   "coarse_cells: true" \
   "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
   "constants: {scan_en: 0}" \
