@@ -205,10 +205,14 @@ early-top: $(BUILD)/top/synth.v
 	signoff run signoff/vsu_top.toml --early $(call early_input,top) --out $(BUILD)/signoff/vsu_top.early
 
 # EQUIVALENCE
-# The netlist that is proved is the synthesized one until the layout's final
-# netlist takes its place (LEVEL_EQUIV_NETLIST). Only a proof passes.
-partition_EQUIV_NETLIST ?= $(BUILD)/partition/synth.v
-top_EQUIV_NETLIST ?= $(BUILD)/top/synth.v
+# The netlist that is proved is the one written by the last layout stage that
+# the level's flow has a script for, and the synthesized one only for a level
+# with no layout script. A stage writes its netlist beside its database, so the
+# netlist is made by the stage. Only a proof passes.
+equiv_last_stage = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $($(1)_$(stage)_SCRIPT)),$(stage))))
+equiv_netlist = $(if $(call equiv_last_stage,$(1)),$(basename $($(1)_$(call equiv_last_stage,$(1))_OUTPUT)).v,$(BUILD)/$(1)/synth.v)
+partition_EQUIV_NETLIST ?= $(call equiv_netlist,partition)
+top_EQUIV_NETLIST ?= $(call equiv_netlist,top)
 partition_CLOCKS := clk
 top_CLOCKS := clk pclk
 partition_BOXES :=
@@ -216,12 +220,34 @@ top_BOXES := vsu_partition
 partition_RESETS := rst_n
 top_RESETS := rst_n presetn
 
+# An x of the RTL may take any value in the partition's netlist. Its reads past
+# the end of an array (the input FIFO's store, the window's new indices, the
+# allocator's recent slots) give x in simulation and any value in the netlist,
+# and with x held free the proof runs out of budget on the input FIFO's front
+# registers. The top's proofs pass with x held free, the stronger claim.
+partition_EQUIV_X := dont_care
+top_EQUIV_X := free
+
+# Scan insertion drives the scan outputs and, at the top, each partition's scan
+# input from the top's chain segment. The proof of a layout netlist leaves out
+# the first and connects the second as in the RTL.
+partition_EQUIV_SCAN_OUTPUTS = $(if $(filter %/synth.v,$(partition_EQUIV_NETLIST)),,scan_out)
+top_EQUIV_SCAN_OUTPUTS = $(if $(filter %/synth.v,$(top_EQUIV_NETLIST)),,scan_out)
+partition_EQUIV_SCAN_PINS :=
+top_EQUIV_SCAN_PINS = $(if $(filter %/synth.v,$(top_EQUIV_NETLIST)),,$(foreach bin,0 1 2 3 4 5 6 7,u_part_$(bin).scan_in=scan_in[$(bin)]))
+
 define equiv_target
 .PHONY: equiv-$(1)
 equiv-$(1): $$($(1)_EQUIV_NETLIST)
-	$$(call equiv_recipe,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_EQUIV_NETLIST),$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,$$($(1)_CLOCKS),$$($(1)_BOXES),$$($(1)_RESETS))
+	$$(call equiv_recipe,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_EQUIV_NETLIST),$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,$$($(1)_CLOCKS),$$($(1)_BOXES),$$($(1)_RESETS),$$($(1)_EQUIV_X),$$($(1)_EQUIV_SCAN_OUTPUTS),$$($(1)_EQUIV_SCAN_PINS))
+
+$(if $(filter %/synth.v,$($(1)_EQUIV_NETLIST)),,$($(1)_EQUIV_NETLIST): $($(1)_$(call equiv_last_stage,$(1))_OUTPUT)
+	@test -f $$@ || { echo "the $(call equiv_last_stage,$(1)) stage wrote no $$@"; exit 1; })
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_target,$(level))))
+
+# Both proofs run in CI after the layout steps.
+ci ci-steps: CI_STEPS += equiv-partition equiv-top
 
 # TESTBENCH
 # Each run of the design file's bench, on the RTL, with the project's own model of the clock gate.
