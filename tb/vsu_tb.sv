@@ -115,6 +115,7 @@ module vsu_tb;
   longint unsigned total_triangles = 0;
   int unsigned probe_lanes = 0;
   int unsigned fresh = 0;
+  int unsigned apb_longest_wait = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -246,6 +247,11 @@ module vsu_tb;
       end
       @(posedge pclk);
     end
+    // pready must rise within 10 pclk cycles of the first cycle of the access phase
+    if (!cut && waited > 9)
+      fail($sformatf("APB access to %h took %0d pclk cycles of its access phase, 10 at most", address, waited + 1));
+    if (!cut && waited > apb_longest_wait)
+      apb_longest_wait = waited;
     read_data = prdata;
     error = pslverr;
     psel <= 1'b0;
@@ -433,6 +439,7 @@ module vsu_tb;
     $display("model: %0d batches checked (%0d flagged, %0d header-only, %0d closed on vertices, %0d on triangles), largest V %0d, %0d duplicate vertices",
              model.batches_checked, model.flagged_batches, model.header_only, model.vertex_closes,
              model.triangle_closes, model.largest_vertex_count, model.duplicate_vertices);
+    $display("APB: longest access phase %0d pclk cycles", apb_longest_wait + 1);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
@@ -1008,6 +1015,10 @@ module vsu_tb;
     int unsigned sent [8];
     logic [191:0] warm [8][$];
     int unsigned reuse = 380;
+    int unsigned reserved [8][8][$];
+    int unsigned early [8][$];
+    logic [191:0] paired [8][$];
+    int unsigned paired_longest = 0;
     deadline = 60000;
     table_banks = 1;
     while (table_banks < probe_lanes + 1)
@@ -1030,12 +1041,18 @@ module vsu_tb;
       end
     end
 
-    // Phase 1: three new indices in three banks a triangle, fullest banks first
+    // Phase 1: three new indices in three banks a triangle, fullest banks first. A
+    // part of each bank is kept for the pairs below.
+    for (int bin = 0; bin < 8; bin++)
+      for (int b = 0; b < table_banks; b++)
+        while (reserved[bin][b].size() < by_bank[bin][b].size() * 3 / 8)
+          reserved[bin][b].push_back(by_bank[bin][b][by_bank[bin][b].size() - 1 - reserved[bin][b].size()]);
     for (int bin = 0; bin < 8; bin++) begin
       int unsigned left [8][$];
       int unsigned written [$];
       for (int b = 0; b < table_banks; b++)
-        left[b] = by_bank[bin][b];
+        for (int i = 0; i < by_bank[bin][b].size() - reserved[bin][b].size(); i++)
+          left[b].push_back(by_bank[bin][b][i]);
       while (1) begin
         int unsigned order [$];
         int unsigned index [3];
@@ -1070,6 +1087,8 @@ module vsu_tb;
           written.push_back(index[k]);
         warm[bin].push_back(triangle_in_bin(bin, index[0], index[1], index[2]));
       end
+      for (int i = 0; i < written.size() / 2; i++)
+        early[bin].push_back(written[i]);
     end
 
     // Bins k and k+4 share a beat, each bin one triangle every six cycles
@@ -1083,6 +1102,57 @@ module vsu_tb;
     end
     for (int bin = 0; bin < 8; bin++)
       sent[bin] = warm[bin].size();
+
+    // Phase 1b: the kept indices, two triangles of one bin in a beat so that the second
+    // enters the window beside the first. The older takes three new indices and the
+    // younger one more in the fourth bank, beside two from early in phase 1, so the
+    // pair writes at most one new index a bank. Lone triangles in between move the
+    // pairs through every alignment of the window and the in-flight queue.
+    for (int bin = 0; bin < 8; bin++) begin
+      while (1) begin
+        int unsigned order [$];
+        int unsigned index [4];
+        for (int b = 0; b < table_banks; b++)
+          if (reserved[bin][b].size() != 0)
+            order.push_back(b);
+        if (order.size() == 0)
+          break;
+        order.shuffle();
+        order.rsort() with (reserved[bin][item].size());
+        for (int k = 0; k < 4; k++)
+          index[k] = early[bin][$urandom_range(early[bin].size() - 1)];
+        for (int k = 0; k < order.size() && k < 4; k++) begin
+          int unsigned at = $urandom_range(reserved[bin][order[k]].size() - 1);
+          index[k] = reserved[bin][order[k]][at];
+          reserved[bin][order[k]].delete(at);
+        end
+        if (order.size() == 4 && $urandom_range(99) < 70) begin
+          int unsigned younger [3];
+          int unsigned place = $urandom_range(2);
+          for (int k = 0; k < 3; k++)
+            younger[k] = (k == place) ? index[3] : early[bin][$urandom_range(early[bin].size() - 1)];
+          paired[bin].push_back(triangle_in_bin(bin, index[0], index[1], index[2]));
+          paired[bin].push_back(triangle_in_bin(bin, younger[0], younger[1], younger[2]));
+        end else begin
+          // A lone triangle returns its fourth index for later
+          if (order.size() >= 4)
+            reserved[bin][order[3]].push_back(index[3]);
+          paired[bin].push_back(triangle_in_bin(bin, index[0], index[1], index[2]));
+          paired[bin].push_back(empty_slot());
+        end
+      end
+      for (int n = 0; n < paired[bin].size(); n += 2)
+        sent[bin] += paired[bin][n + 1][160] ? 2 : 1;
+      if (paired[bin].size() > paired_longest)
+        paired_longest = paired[bin].size();
+    end
+    for (int n = 0; n < paired_longest; n += 2) begin
+      for (int bin = 0; bin < 8; bin++)
+        if (n < paired[bin].size())
+          send_beat(paired[bin][n], paired[bin][n + 1]);
+      send_beat(empty_slot(), empty_slot());
+      send_beat(empty_slot(), empty_slot());
+    end
     wait_sent();
     wait_cycles(200);
 
@@ -1157,14 +1227,111 @@ module vsu_tb;
       end
     end
     send_end();
+
+    // Phase 4, third draw: as phase 3, but paced so that every pair finds room for both
+    // triangles in the window, with most groups in one bank so that the probes wait
+    // there, and with lone triangles that move the pairs across the window's edge. In a
+    // held group a lone triangle with three indices of bank 2 or 3 is followed at once
+    // by a pair that repeats them and brings one more of that bank, which must wait for
+    // the older probes of its bank while the repeats merge.
+    begin
+      logic [383:0] chunks [8][$];
+      bit           chunk_end [8][$];
+      for (int bin = 0; bin < 8; bin++) begin
+        int unsigned left [8][$];
+        int unsigned total = SHARE_SET;
+        for (int b = 0; b < table_banks; b++) begin
+          left[b] = by_bank[bin][b];
+          left[b].shuffle();
+        end
+        while (total != 0) begin
+          int unsigned group [4];
+          int unsigned kind = $urandom_range(99);
+          int unsigned size = (total >= 4 && kind < 75) ? 4 : (total >= 3 ? 3 : total);
+          int unsigned bank = $urandom_range(table_banks - 1);
+          bit held = 0;
+          if (size == 4 && kind < 30) begin
+            bank = table_banks / 2 + $urandom_range(table_banks / 2 - 1);
+            held = left[bank].size() >= 4;
+          end
+          for (int k = 0; k < size; k++) begin
+            if (!held && ($urandom_range(99) < 30 || left[bank].size() == 0)) begin
+              bank = $urandom_range(table_banks - 1);
+              while (left[bank].size() == 0)
+                bank = (bank + 1) % table_banks;
+            end
+            group[k] = left[bank].pop_front();
+          end
+          total -= size;
+          if (held) begin
+            int unsigned place = ($urandom_range(99) < 60) ? 2 : $urandom_range(1);
+            int unsigned younger [3];
+            int unsigned taken = 0;
+            int unsigned other = (bank + 1 + $urandom_range(table_banks - 2)) % table_banks;
+            // With its third index in another bank, the lone triangle's second probe is
+            // the last of its bank to issue instead of the third.
+            if ($urandom_range(1) && left[other].size() != 0) begin
+              left[bank].push_front(group[2]);
+              group[2] = left[other].pop_front();
+            end
+            for (int k = 0; k < 3; k++) begin
+              younger[k] = (k == place) ? group[3] : group[taken];
+              if (k != place)
+                taken++;
+            end
+            chunks[bin].push_back({empty_slot(), triangle_in_bin(bin, group[0], group[1], group[2])});
+            chunk_end[bin].push_back(0);
+            chunks[bin].push_back({triangle_in_bin(bin, younger[0], younger[1], younger[2]),
+                                   triangle_in_bin(bin, group[2], group[0], group[1])});
+            chunk_end[bin].push_back(1);
+            sent[bin] += 3;
+            continue;
+          end
+          case (size)
+            4: case ($urandom_range(3))
+                 0: chunks[bin].push_back({triangle_in_bin(bin, group[2], group[1], group[3]),
+                                           triangle_in_bin(bin, group[0], group[1], group[2])});
+                 1: chunks[bin].push_back({triangle_in_bin(bin, group[1], group[2], group[3]),
+                                           triangle_in_bin(bin, group[0], group[0], group[1])});
+                 2: chunks[bin].push_back({triangle_in_bin(bin, group[3], group[0], group[2]),
+                                           triangle_in_bin(bin, group[0], group[1], group[0])});
+                 default: chunks[bin].push_back({triangle_in_bin(bin, group[3], group[0], group[0]),
+                                                 triangle_in_bin(bin, group[0], group[1], group[2])});
+               endcase
+            3: chunks[bin].push_back({empty_slot(), triangle_in_bin(bin, group[0], group[1], group[2])});
+            2: chunks[bin].push_back({empty_slot(), triangle_in_bin(bin, group[0], group[1], group[0])});
+            default: chunks[bin].push_back({empty_slot(), triangle_in_bin(bin, group[0], group[0], group[0])});
+          endcase
+          chunk_end[bin].push_back(1);
+          sent[bin] += (size == 4) ? 2 : 1;
+        end
+      end
+      while (1) begin
+        bit more = 0;
+        for (int bin = 0; bin < 8; bin++) begin
+          while (chunks[bin].size() != 0) begin
+            logic [383:0] beat = chunks[bin].pop_front();
+            send_beat(beat[191:0], beat[383:192]);
+            more = 1;
+            if (chunk_end[bin].pop_front())
+              break;
+          end
+        end
+        if (!more)
+          break;
+        send_beat(empty_slot(), empty_slot());
+        send_beat(empty_slot(), empty_slot());
+      end
+    end
+    send_end();
     wait_idle();
     check_counters();
 
-    // Two flagged batches a bin, each index of the set once in each
+    // Three flagged batches a bin, each index of the set once in each
     for (int bin = 0; bin < 8; bin++) begin
-      if (share_batches[bin] != 2 || share_vertices[bin] != 2 * SHARE_SET || share_triangles[bin] != sent[bin])
-        fail($sformatf("sharing: bin %0d gave %0d batches, V %0d, T %0d (2, %0d, %0d expected)", bin,
-                       share_batches[bin], share_vertices[bin], share_triangles[bin], 2 * SHARE_SET, sent[bin]));
+      if (share_batches[bin] != 3 || share_vertices[bin] != 3 * SHARE_SET || share_triangles[bin] != sent[bin])
+        fail($sformatf("sharing: bin %0d gave %0d batches, V %0d, T %0d (3, %0d, %0d expected)", bin,
+                       share_batches[bin], share_vertices[bin], share_triangles[bin], 3 * SHARE_SET, sent[bin]));
     end
     $display("sharing: %0d banks, %0d triangles a bin (%0d warm-up, %0d reuse), %0d vertices a bin, %0d duplicates",
              table_banks, sent[0], warm[0].size(), reuse, share_vertices[0], share_duplicates);
@@ -1229,6 +1396,25 @@ module vsu_tb;
     $display("first access after rst_n: pslverr %0d prdata %h", error, read_data);
     check_splits();
     apb_expect(ADDR_CTRL, 32'h1, 32'h0);
+
+    // Write cut after the slave has passed it on: rst_n falls 3 ns after the pclk edge
+    // that takes the access, before the acknowledge can return. The write must end with
+    // pslverr and leave the register at its reset value.
+    fork
+      apb_access(1, ADDR_SPLIT_X1, 32'd1500, read_data, error, cut);
+      begin
+        repeat (3) @(posedge pclk);
+        #3.0;
+        rst_n = 1'b0;
+      end
+    join
+    if (!error || read_data != 0)
+      fail($sformatf("APB write cut by rst_n while waiting: pslverr %0d prdata %h", error, read_data));
+    repeat (5) @(posedge pclk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    apb_expect(ADDR_SPLIT_X1, 32'hFFFF_FFFF, 2048);
     random_traffic(800, 1);
     end_test();
   endtask
