@@ -316,6 +316,214 @@ check-reset-x:
 	@if tests/reset_x/run.sh +reset_cycles=0 > /dev/null; then echo "reset check passed a run without reset"; exit 1; fi
 	@echo "reset check fails without reset, as it must"
 
+# SCAN SHIFT
+# Each level's netlist is written from its stitched database, the final one
+# where it exists, and every chain is flushed in the simulator and compared
+# with the trace of the netlist. A broken and a swapped link planted in a copy
+# of the netlist must each fail. SCAN_PARTITION_NETLIST can name the final
+# netlist of the partition in place of one written here.
+scan_database = $(or $(wildcard $(BUILD)/$(1)/final.odb),$(wildcard $(BUILD)/$(1)/route.odb),$(BUILD)/$(1)/place.odb)
+SCAN_PARTITION_NETLIST ?= $(BUILD)/scan_shift/vsu_partition.v
+SCAN_TOP_NETLIST ?= $(BUILD)/scan_shift/vsu_top.v
+
+$(BUILD)/scan_shift/vsu_%.v: FORCE
+	@mkdir -p $(@D)
+	@test -f $(call scan_database,$*) || { echo "no stitched database for $*"; exit 1; }
+	DATABASE=$(call scan_database,$*) NETLIST=$@ $(LAYOUT) -log $(BUILD)/scan_shift/write_$*.log tests/scan_shift/write_netlist.tcl > /dev/null
+	@echo "netlist $@ from $(call scan_database,$*)"
+
+.PHONY: check-scan-shift-partition check-scan-shift-top
+check-scan-shift-partition: $(SCAN_PARTITION_NETLIST)
+	SIM="$(SIM)" tests/scan_shift/run.sh partition $(SCAN_PARTITION_NETLIST)
+	SIM="$(SIM)" tests/scan_shift/faults.sh partition $(SCAN_PARTITION_NETLIST)
+
+check-scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	SIM="$(SIM)" tests/scan_shift/run.sh top $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+	SIM="$(SIM)" tests/scan_shift/faults.sh top $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
+
+# FLAT TIMING
+# The top's final netlist with every partition as its own final netlist, each
+# copy's parasitics read at its instance path, one mode and corner a session.
+# The func sessions also give the clock figures and the port table, which is
+# held against the partition timed alone with its own constraints. A figure
+# that breaks its limit passes only where signoff/pending lists it.
+FLAT := $(BUILD)/flat
+partition_FINAL_NETLIST ?= $(BUILD)/partition/final.v
+top_FINAL_NETLIST ?= $(BUILD)/top/final.v
+partition_SPEF_slow ?= $(BUILD)/partition/final_slow.spef
+partition_SPEF_fast ?= $(BUILD)/partition/final_fast.spef
+top_SPEF_slow ?= $(BUILD)/top/final_slow.spef
+top_SPEF_fast ?= $(BUILD)/top/final_fast.spef
+PARTITION_INSTANCES := $(foreach bin,0 1 2 3 4 5 6 7,u_part_$(bin))
+FLAT_CORNERS := slow fast
+
+# $(call flat_session,FOLDER,NAME,MODE,CORNER,TOP,NETLISTS,TOP_SPEF,INSTANCES,BLOCK_SPEF,SDC)
+define flat_session
+MODE=$(3) CORNER=$(4) TOP=$(5) NETLISTS="$(6)" TOP_SPEF=$(7) INSTANCES="$(8)" BLOCK_SPEF="$(9)" SDC="$(10)" \
+  CLOCK=clk BLOCK_CLOCK_PORT=clk PORT_SKIP="clk scan_en scan_in scan_out" OUT=$(1)/$(2) \
+  CLOCK_FIGURES=$(if $(filter func,$(3)),1,0) PORT_TABLE=$(if $(filter func,$(3)),1,0) \
+  $(LAYOUT) -log $(1)/$(2).log checks/flat_timing.tcl > /dev/null 2>&1 \
+  || { echo "flat session $(2) failed: $$(grep -m1 -E '^(FAIL|Error)' $(1)/$(2).log)"; touch $(1)/failed; }
+
+endef
+
+flat_expected = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),\
+    flat_setup_$(mode)_$(corner)_wns_ps flat_hold_$(mode)_$(corner)_wns_ps flat_unannotated_$(mode)_$(corner)_nets)) \
+  $(foreach corner,$(FLAT_CORNERS),clock_tap_spread_$(corner)_ps clock_insertion_$(corner)_ps clock_skew_unit_$(corner)_ps \
+    $(foreach instance,$(1),clock_skew_$(instance)_$(corner)_ps))
+
+# $(call flat_summary,FOLDER,MODES,INPUTS) gathers the commit, the inputs'
+# checksums, the figures, the clock and port tables and the worst paths into one file.
+define flat_summary
+{ echo "Flat timing at commit $$(git rev-parse --short HEAD), inputs by sha256:"; sha256sum $(sort $(3)) | cut -c1-12,65-; \
+  echo; echo "FIGURES"; cat $(foreach mode,$(2),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner)/figures.txt)); \
+  for corner in $(FLAT_CORNERS); do echo; echo "CLOCK, $$corner"; cat $(1)/func_$$corner/clock.txt; done; \
+  echo; echo "PORTS"; grep -v '^pass\|^note' $(1)/ports.txt; \
+  for corner in $(FLAT_CORNERS); do echo; cat $(1)/func_$$corner/ports.txt; done; \
+  echo; echo "WORST PATHS"; for mode in $(2); do for corner in $(FLAT_CORNERS); do \
+    grep '^setup' $(1)/$${mode}_$$corner/paths.txt | head -3; grep '^hold' $(1)/$${mode}_$$corner/paths.txt | head -3; done; done; \
+} > $(1)/summary.txt 2>&1 || touch $(1)/failed
+endef
+
+.PHONY: check-flat
+check-flat:
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(FLAT),partition_func_$(corner),func,$(corner),vsu_partition,$(partition_FINAL_NETLIST),$(partition_SPEF_$(corner)),,,constraints/vsu_partition.func.sdc))
+	@$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(FLAT),$(mode)_$(corner),$(mode),$(corner),vsu_top,\
+	  $(partition_FINAL_NETLIST) $(top_FINAL_NETLIST),$(top_SPEF_$(corner)),$(PARTITION_INSTANCES),$(partition_SPEF_$(corner)),constraints/vsu_top.$(mode).sdc)))
+	@$(PYTHON) checks/figure_gate.py signoff/pending $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/figures.txt)) \
+	  $(foreach name,$(call flat_expected,$(PARTITION_INSTANCES)),--expect $(name)) > $(FLAT)/gate.txt || touch $(FLAT)/failed
+	@$(PYTHON) checks/port_budgets.py signoff/pending func $(foreach corner,$(FLAT_CORNERS),$(FLAT)/partition_func_$(corner)/ports.txt $(FLAT)/func_$(corner)/ports.txt) \
+	  > $(FLAT)/ports.txt || touch $(FLAT)/failed
+	@$(call flat_summary,$(FLAT),func shift,$(partition_FINAL_NETLIST) $(top_FINAL_NETLIST) \
+	  $(foreach corner,$(FLAT_CORNERS),$(partition_SPEF_$(corner)) $(top_SPEF_$(corner))) constraints/vsu_top.sdc constraints/vsu_partition.sdc)
+	@grep -h -v '^pass\|^note' $(FLAT)/gate.txt $(FLAT)/ports.txt || true
+	@if [ -e $(FLAT)/failed ]; then echo "flat check failed ($(FLAT))"; exit 1; fi
+	@echo "flat check passed: $(FLAT)/summary.txt"
+
+# A small two-level design from tests/flat_mini.py, balanced, then with one
+# partition's tap and one register's clock behind buffer chains, then with two
+# of the top's nets left out of its parasitics. The balanced one must pass, the
+# skewed one must fail each slack and clock figure and the port budgets of the
+# ports that it delays, and the third must fail on the missing parasitics.
+FLAT_MINI := $(BUILD)/checks/flat_mini
+flat_mini_run = \
+  $(PYTHON) tests/flat_mini.py $(FLAT_MINI)/$(1) $(2) > /dev/null; \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(FLAT_MINI)/$(1),partition_func_$(corner),func,$(corner),mini_partition,\
+    $(FLAT_MINI)/$(1)/partition.v,$(FLAT_MINI)/$(1)/partition.spef,,,$(FLAT_MINI)/$(1)/partition.sdc)) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(FLAT_MINI)/$(1),func_$(corner),func,$(corner),mini_top,\
+    $(FLAT_MINI)/$(1)/partition.v $(FLAT_MINI)/$(1)/top.v,$(FLAT_MINI)/$(1)/top.spef,u_part_0 u_part_1,$(FLAT_MINI)/$(1)/partition.spef,$(FLAT_MINI)/$(1)/mini.sdc)) \
+  $(PYTHON) checks/figure_gate.py /dev/null $(foreach corner,$(FLAT_CORNERS),$(FLAT_MINI)/$(1)/func_$(corner)/figures.txt) \
+    > $(FLAT_MINI)/$(1)/gate.txt || touch $(FLAT_MINI)/$(1)/failed; \
+  $(PYTHON) checks/port_budgets.py /dev/null func $(foreach corner,$(FLAT_CORNERS),$(FLAT_MINI)/$(1)/partition_func_$(corner)/ports.txt $(FLAT_MINI)/$(1)/func_$(corner)/ports.txt) \
+    > $(FLAT_MINI)/$(1)/ports.txt || touch $(FLAT_MINI)/$(1)/failed
+
+FLAT_MINI_FAILURES := $(foreach corner,$(FLAT_CORNERS),flat_setup_func_$(corner) flat_hold_func_$(corner) clock_tap_spread_$(corner) \
+  clock_insertion_$(corner) clock_skew_unit_$(corner) clock_skew_u_part_0_$(corner) clock_skew_u_part_1_$(corner)) \
+  flat_port_drn_data_func_setup flat_port_tri_credit_func_setup flat_port_tri_valid_func_hold
+
+.PHONY: check-flat-faults
+check-flat-faults:
+	@rm -rf $(FLAT_MINI) && mkdir -p $(FLAT_MINI)/balanced $(FLAT_MINI)/skewed $(FLAT_MINI)/unannotated
+	@$(call flat_mini_run,balanced,)
+	@$(call flat_mini_run,skewed,--skewed)
+	@$(call flat_mini_run,unannotated,--unannotated)
+	@if [ -e $(FLAT_MINI)/balanced/failed ]; then grep -h '^FAIL' $(FLAT_MINI)/balanced/*.txt; echo "flat check failed the balanced design"; exit 1; fi
+	@echo "balanced design passes the flat check"
+	@test -e $(FLAT_MINI)/skewed/failed || { echo "flat check passed the skewed design"; exit 1; }
+	@for item in $(FLAT_MINI_FAILURES); do \
+	  grep -q "^FAIL  $$item:" $(FLAT_MINI)/skewed/gate.txt $(FLAT_MINI)/skewed/ports.txt || { echo "skewed design did not fail $$item"; exit 1; }; \
+	  echo "skewed design fails $$item"; \
+	done
+	@grep -q '^FAIL  flat_unannotated_func_slow:' $(FLAT_MINI)/unannotated/gate.txt || { echo "nets without parasitics passed"; exit 1; }
+	@echo "design with nets lacking parasitics fails flat_unannotated_func_slow"
+
+# A stand-in top around eight copies of the routed partition, from
+# tests/flat_standin.py, times the flat sessions at the unit's size while the
+# top is not routed. Its figures describe the partition inside a made-up top,
+# so they are printed and not judged.
+STANDIN := $(BUILD)/checks/flat_standin
+.PHONY: flat-standin
+flat-standin:
+	@rm -rf $(STANDIN) && mkdir -p $(STANDIN)
+	@$(PYTHON) tests/flat_standin.py $(partition_FINAL_NETLIST) $(STANDIN)
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(STANDIN),func_$(corner),func,$(corner),vsu_standin,\
+	  $(partition_FINAL_NETLIST) $(STANDIN)/top.v,$(STANDIN)/top.spef,$(PARTITION_INSTANCES),$(partition_SPEF_$(corner)),$(STANDIN)/standin.sdc))
+	@if [ -e $(STANDIN)/failed ]; then exit 1; fi
+	@cat $(foreach corner,$(FLAT_CORNERS),$(STANDIN)/func_$(corner)/figures.txt $(STANDIN)/func_$(corner)/ports.txt)
+
+# CELL MIX
+# Hold-buffer area and the SLVT share of the cells, from each level's final layout.
+.PHONY: check-cell-mix check-cell-mix-faults
+check-cell-mix:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/cell_mix_partition.txt $(BUILD)/checks/cell_mix_top.txt
+	@status=0; \
+	for level in partition top; do \
+	  env LEVEL=$$level DEF=$(BUILD)/$$level/final.def OUT=$(BUILD)/checks/cell_mix_$$level.txt \
+	    $$([ $$level = partition ] || echo BLOCK_LEFS=$(filter %.lef,$(partition_VIEWS))) \
+	    $(OPENROAD) -exit -no_init -no_splash checks/cell_mix.tcl > $(BUILD)/checks/cell_mix_$$level.log 2>&1 \
+	    || { grep -m1 '^FAIL\|Error' $(BUILD)/checks/cell_mix_$$level.log; status=1; }; \
+	done; \
+	$(PYTHON) checks/figure_gate.py signoff/pending $(BUILD)/checks/cell_mix_partition.txt $(BUILD)/checks/cell_mix_top.txt \
+	  $(foreach level,partition top,--expect hold_buffer_share_$(level)_pct --expect slvt_share_$(level)_pct) || status=1; \
+	exit $$status
+
+# The routed partition with repair's buffers renamed as hold buffers and every
+# other cell swapped to SLVT must fail both items.
+check-cell-mix-faults:
+	@mkdir -p $(BUILD)/checks
+	DEF=$(BUILD)/partition/final.def BAD_DEF=$(BUILD)/checks/cell_mix_fault.def \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/cell_mix_fault.tcl > $(BUILD)/checks/cell_mix_fault.log 2>&1
+	LEVEL=partition DEF=$(BUILD)/checks/cell_mix_fault.def OUT=$(BUILD)/checks/cell_mix_fault.txt \
+	  $(OPENROAD) -exit -no_init -no_splash checks/cell_mix.tcl > $(BUILD)/checks/cell_mix_fault_check.log 2>&1
+	@if $(PYTHON) checks/figure_gate.py /dev/null $(BUILD)/checks/cell_mix_fault.txt > $(BUILD)/checks/cell_mix_fault.gate; then \
+	  echo "cell mix check passed a layout with planted faults"; exit 1; fi
+	@for item in hold_buffer_share_partition slvt_share_partition; do \
+	  grep -q "^FAIL  $$item:" $(BUILD)/checks/cell_mix_fault.gate || { echo "planted fault did not fail $$item"; exit 1; }; \
+	  grep "^FAIL  $$item:" $(BUILD)/checks/cell_mix_fault.gate; \
+	done
+
+# FINAL FLOORPLAN
+# The floorplan check on each routed level, where fill and decap cells are left
+# out of utilization, with the pending list.
+.PHONY: check-floorplan-final-partition check-floorplan-final-top check-floorplan-final-faults
+check-floorplan-final-partition:
+	@mkdir -p $(BUILD)/checks
+	STAGE=final PENDING=signoff/pending LEVEL=partition DEF=$(BUILD)/partition/final.def $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl \
+	  > $(BUILD)/checks/floorplan_final_partition.log 2>&1 || { grep -v '^pass' $(BUILD)/checks/floorplan_final_partition.log | tail -20; exit 1; }
+	@grep '^open' $(BUILD)/checks/floorplan_final_partition.log || true
+	@tail -1 $(BUILD)/checks/floorplan_final_partition.log
+
+check-floorplan-final-top:
+	@mkdir -p $(BUILD)/checks
+	STAGE=final PENDING=signoff/pending LEVEL=top DEF=$(BUILD)/top/final.def BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" \
+	  $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl \
+	  > $(BUILD)/checks/floorplan_final_top.log 2>&1 || { grep -v '^pass' $(BUILD)/checks/floorplan_final_top.log | tail -20; exit 1; }
+	@grep '^open' $(BUILD)/checks/floorplan_final_top.log || true
+	@tail -1 $(BUILD)/checks/floorplan_final_top.log
+
+# With no pending row, cells added to the routed partition must fail its
+# utilization. A bare top from tests/top_outline.py, with the partitions where
+# the top's floorplan puts them, must pass the channel width, and fail it once
+# one partition is moved 5 um east.
+check-floorplan-final-faults:
+	@mkdir -p $(BUILD)/checks
+	FAULT=cells_added DEF=$(BUILD)/partition/final.def BAD_DEF=$(BUILD)/checks/cells_added.def \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/final_fault.tcl > $(BUILD)/checks/cells_added.log 2>&1
+	@if STAGE=final PENDING=/dev/null LEVEL=partition DEF=$(BUILD)/checks/cells_added.def $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl \
+	  > $(BUILD)/checks/cells_added.check 2>&1; then echo "final floorplan check passed a layout with fault cells_added"; exit 1; fi
+	@grep '^FAIL  final_utilization_partition' $(BUILD)/checks/cells_added.check || { echo "fault cells_added did not fail final_utilization_partition"; exit 1; }
+	$(PYTHON) tests/top_outline.py $(filter %.lef,$(partition_VIEWS)) $(BUILD)/checks/top_outline.def
+	FAULT=partition_moved DEF=$(BUILD)/checks/top_outline.def BAD_DEF=$(BUILD)/checks/partition_moved.def BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/final_fault.tcl > $(BUILD)/checks/partition_moved.log 2>&1
+	@for case in top_outline partition_moved; do \
+	  STAGE=final PENDING=/dev/null LEVEL=top DEF=$(BUILD)/checks/$$case.def BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" \
+	    $(OPENROAD) -exit -no_init -no_splash checks/floorplan.tcl > $(BUILD)/checks/$$case.check 2>&1 || true; \
+	done
+	@grep '^pass  final_channel_width_top' $(BUILD)/checks/top_outline.check || { echo "the bare top did not pass final_channel_width_top"; exit 1; }
+	@grep '^FAIL  final_channel_width_top' $(BUILD)/checks/partition_moved.check || { echo "fault partition_moved did not fail final_channel_width_top"; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one, so that one failure does not hide the rest.
 CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x \

@@ -1,8 +1,20 @@
 # Holds a placed level to its floorplan and scan targets. Reads LEVEL (partition
 # or top), DEF, and BLOCK_LEFS for the top; prints one line a finding and exits
-# 1 on any failure.
+# 1 on any failure. With STAGE=final it judges the routed level, whose items
+# are named final_ITEM_LEVEL, and a failing item that PENDING lists is open.
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placement"}]
+set pending {}
+if {[info exists ::env(PENDING)]} {
+  set file [open $::env(PENDING)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([^#\s]\S*)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/flow
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -27,13 +39,20 @@ set die_y0 [expr {[$die yMin] / $dbu}]
 set die_x1 [expr {[$die xMax] / $dbu}]
 set die_y1 [expr {[$die yMax] / $dbu}]
 set failures 0
+set opens 0
 set checks 0
 
 proc judge {ok name detail} {
-  global failures checks
+  global failures opens checks stage level pending
   incr checks
+  if {$stage ne "placement"} {
+    set name ${stage}_${name}_$level
+  }
   if {$ok} {
     puts "pass  $name: $detail"
+  } elseif {$name in $pending} {
+    puts "open  $name: $detail"
+    incr opens
   } else {
     puts "FAIL  $name: $detail"
     incr failures
@@ -101,12 +120,14 @@ proc scripted_top_layer {level} {
   return $highest
 }
 
+# Fill and decap cells, which the final stage adds, count neither as cells nor
+# toward utilization.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }
@@ -386,7 +407,8 @@ proc through_buffers {net} {
   return $reached
 }
 
-set enable_nets [through_buffers [[$block findBTerm scan_en] getNet]]
+set enable_port [$block findBTerm scan_en]
+set enable_nets [expr {$enable_port eq "NULL" ? {} : [through_buffers [$enable_port getNet]]}]
 set plain {}
 set scan_flops {}
 set enable_wrong {}
@@ -403,7 +425,7 @@ foreach inst $cells {
     }
   }
 }
-judge [expr {[llength $plain] == 0}] scan_swap "[llength $scan_flops] scan flops, plain flops off the synchronizers: [llength $plain] [lrange $plain 0 2]"
+judge [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] scan_swap "[llength $scan_flops] scan flops, plain flops off the synchronizers: [llength $plain] [lrange $plain 0 2]"
 judge [expr {[llength $enable_wrong] == 0}] scan_enable "[llength $enable_wrong] scan flops not on scan_en: [lrange $enable_wrong 0 2]"
 
 # Follow each chain from its scan_in pin, through buffers, flops and hardened
@@ -467,8 +489,8 @@ foreach input $scan_inputs {
   incr chained $length
   puts "chain $input -> $end: $length flops, $blocks hardened blocks"
 }
-judge [expr {[llength $chain_faults] == 0 && $chained == [llength $scan_flops]}] scan_chains \
+judge [expr {[llength $chain_faults] == 0 && [llength $scan_inputs] > 0 && $chained == [llength $scan_flops]}] scan_chains \
   "$chained of [llength $scan_flops] scan flops on [llength $scan_inputs] chains; faults: [lrange $chain_faults 0 3]"
 
-puts "floorplan check, $level: [expr {$checks - $failures}] passed, $failures failed"
+puts "floorplan check, $level at $stage: [expr {$checks - $failures - $opens}] passed, $opens open, $failures failed"
 exit [expr {$failures ? 1 : 0}]
