@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was read against the statement of work before design work began, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed. Nine faults (R1 to R9) came out of that reading, and a second reading of the corrected plan found R10. Every fault is fixed in the plan and in the interface specification.
+The plan was read against the statement of work before design work began, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed. Nine faults (R1 to R9) came out of that reading, and a second reading of the corrected plan found R10. Every one of these is fixed in the plan and in the interface specification. Placement found R11, and a reading of the design after that fix found R12 to R14, which are not all closed.
 
 The review was made at the planned 6 lanes, and its cases keep those figures. The design is now built at 3 lanes (runs/probe_lanes.rst).
 
@@ -102,3 +102,23 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
      - high
      - An end of draw is a barrier at arbitration. No probe or end behind it issues until it has been allocated and a fill buffer is open again.
      - ``+test=backpressure`` (the case above with and without ``out_ready`` held low, an end on a triangle that overflows the open batch, and two ends in a row, each followed by a triangle of the next draw in the same bin)
+   * - R11
+     - Placement of the top found two loops through the spine. The input port register's bin mask went up to the issue decision and ``pair_take`` came back down to ``in_ready_q``, so one cycle crossed the lower row twice (-189 ps on global routes in one run). The output FIFO's stored count in the spine formed the head's load at the pins, where ``out_ready`` joins it, and fed back up to the spine.
+     - high
+     - Commit 83ffc7d. ``in_ready_q`` comes from a count of three credits at the pins, returned by a register loaded with ``pair_take``, and every port pair is written into a three-pair queue in the spine. The output FIFO holds two banks that alternate, with its count moved one cycle after a load, so ``out_ready`` reaches only the head's own registers.
+     - Placement of the top on global routes (runs/top_input_loop.rst, +23.6 ps), ``+test=workload`` and ``tests/latency/run.sh`` (latency unchanged at 12)
+   * - R12
+     - Synthesis gives the 16 copies of the output head's bank bit a clock gate whose enable holds ``out_ready``. The gate is placed at the pins and the copies in the spine, so the gated clock net crosses the lower row. With a clock tree the gate's clock pin is early by that net, and the enable check loses the margin that ideal clocks show.
+     - medium
+     - Open. Moving the head into front registers at the pins cost 63 ps of setup (runs/top_output_head.rst) and was not kept. The check is measured on the top's clock tree.
+     - Top setup at SS after the clock tree (the top's sign-off timing)
+   * - R13
+     - The plan does not describe the output FIFO's two banks, it takes the issue cycle's budget from the input register although the issue now reads the port register when its queue is empty, and it does not say that ``release_q`` must stay in the spine beside the issue logic.
+     - low
+     - The plan now describes the banks, the issue path from the port register and the place of ``release_q``. The register was placed in the spine (y = 112.9 um) on commit 83ffc7d, but no floorplan rule holds it there.
+     - Placement of the top (the register's place is read from the placed database)
+   * - R14
+     - No testbench run holds ``in_valid`` high at full rate long enough to show that ``in_ready`` stays high, so a credit that returns a cycle late would cut the input rate by a third unseen.
+     - low
+     - A run with ``in_valid`` high for 2,000 cycles and a one-cycle stall of the source, checking the acceptance rate.
+     - To be added to the testbench

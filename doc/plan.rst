@@ -44,11 +44,11 @@ Top
 
 The top's units sit along the spine between the two rows of partitions, west to east in the order the data flows.
 
-* The input stage has its port register and ``in_ready`` in the strip next to the pins, and a queue of three pairs in the spine. The port register loads on every transfer. ``in_ready`` is registered from a count of three credits at the pins. A transfer takes a credit, and the credit comes back through a register one cycle after the issue takes the pair, so no path runs from the pins to the spine and back within a cycle. A credit is used again three cycles after its transfer at the earliest, so three credits keep the port accepting a pair every cycle while the issue takes one every cycle. The issue reads the port register directly when the queue is empty. Every pair is also written into the queue with its bin mask and waits there if it is not taken.
+* The input stage has its port register and ``in_ready`` in the strip next to the pins, and a queue of three pairs in the spine. The port register loads on every transfer. ``in_ready`` is registered from a count of three credits at the pins. A transfer takes a credit, and the credit comes back through a register (``release_q``) one cycle after the issue takes the pair, so no path runs from the pins to the spine and back within a cycle. That register must sit in the spine beside the issue logic, so that its wire down to the pins has a whole cycle. A credit is used again three cycles after its transfer at the earliest, so three credits keep the port accepting a pair every cycle while the issue takes one every cycle. The issue reads the port register directly when the queue is empty. Every pair is also written into the queue with its bin mask and waits there if it is not taken.
 * The split registers sit with the register block, so the input stage keeps a registered copy of them next to the pins. Each box coordinate is compared with that copy one 4-bit nibble at a time before the port register, because a whole 16-bit compare does not fit behind the port's input delay. The port register holds the nibble results, and the issue cycle joins them into the bin mask.
 * The issue stage keeps a credit counter for each partition's input FIFO. It issues a pair only when every partition that the pair hits has room, and a pair carrying an end of draw only when all eight have room. A full partition therefore stalls the unit only through its credits, and no stall signal has to cross the spine in one cycle. Credits come back through a register at the partition's pins and a second one at the counters, so the spine wire has a cycle to itself.
 * The issue register drives one 192-bit broadcast bus along the spine to four spine registers, one per column, each fed straight from the issue register and shared by the column's two partitions. Every partition is then the same number of cycles from the issue stage.
-* The merger has a stage at each column that takes the beat of the column's lower or upper partition, a choice registered at the grant. A chain of three registered 2:1 stages along the spine joins the columns from west to east and ends at the output FIFO (16 beats and a head register at the pins) in the east half of the spine, above the ``out_*`` pins. Grants are round-robin with the end-of-draw rule of the interface specification, and partition 0 comes first after reset. Beat credits from the output FIFO pace the granted partition. Grant and credit pulses leave through two registers, the second at the partition pins, and the column flags are registered once more before the grant logic. Every grant comes from a choice registered a cycle earlier, so an idle merger grants one cycle after it sees a request.
+* The merger has a stage at each column that takes the beat of the column's lower or upper partition, a choice registered at the grant. A chain of three registered 2:1 stages along the spine joins the columns from west to east and ends at the output FIFO (16 beats in two banks of eight that take beats in turn, and a head register at the pins that picks the bank holding the oldest beat) in the east half of the spine, above the ``out_*`` pins. Grants are round-robin with the end-of-draw rule of the interface specification, and partition 0 comes first after reset. Beat credits from the output FIFO pace the granted partition. Grant and credit pulses leave through two registers, the second at the partition pins, and the column flags are registered once more before the grant logic. Every grant comes from a choice registered a cycle earlier, so an idle merger grants one cycle after it sees a request.
 * The register block lives in the ``clk`` domain. The APB slave in the ``pclk`` domain reaches it through a four-phase request and acknowledge handshake. Each counter is held in four 8-bit segments with registered carries, because a 32-bit sum does not fit the period, and an access waits up to three cycles until no carry is pending.
 * Every region of the spine (input stage, register block, split registers, issue, merger, output FIFO and each column) takes the synchronized main reset through its own register, to keep each load small. Each partition gets its reset through its column's register and one more register at its pins.
 

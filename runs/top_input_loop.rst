@@ -30,7 +30,7 @@ The ports of both modules, the issue stage and the merger are unchanged.
 Results
 =======
 
-Both runs use the same placed views of the partition (lead build, 8 threads) and synthesize and place the top with 3 threads. The placement figures are on the global routes, before any clock tree.
+Both runs use the same placed views of the partition (one partition build, 8 threads) and synthesize and place the top with 3 threads. The placement figures are on the global routes, before any clock tree.
 
 .. list-table::
    :header-rows: 1
