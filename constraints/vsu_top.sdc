@@ -35,6 +35,10 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# The kit's Liberty sets no fanout limit, so the design sets its own, which
+# repair in placement and after the tree keeps to.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_apb [at_mean_arrival pclk]

@@ -1,7 +1,8 @@
 # SLOW AND FAST CORNERS
 # setup.tcl reads the libraries of one corner. Its reads are collected here and
 # repeated for both corners, so that repair sees setup at SS and hold at SS and
-# FF in one session. The SRAM views are typical only and serve both.
+# FF in one session. The SRAM views are typical only and serve both, and a
+# hardened block's slow view is followed by its fast one.
 rename read_liberty read_liberty_for_corner
 proc read_liberty {file} {
   lappend ::slow_libraries $file
@@ -13,7 +14,7 @@ rename read_liberty_for_corner read_liberty
 define_corners slow fast
 foreach lib $slow_libraries {
   read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $lib]
 }
 
 # CONSTRAINTS

@@ -54,6 +54,10 @@ foreach macro [$block getInsts] {
 }
 
 
+# The scan inputs' tie net waits for the stitch. Repair inside timing-driven
+# placement would buffer it for the fanout limit and hide scan inputs from the stitch.
+set_dont_touch [get_nets scan_tie_low]
+
 # GLOBAL PLACEMENT
 # The cells take about half of the area that the macros and halos leave free.
 # A target of 0.60 spreads the allocator and probe logic into the empty
@@ -68,6 +72,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # SCAN CHAIN
 # One chain from scan_in to scan_out through every scan flop
 source $flow_dir/scan_stitch.tcl
+unset_dont_touch [get_nets scan_tie_low]
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {

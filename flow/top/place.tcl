@@ -7,6 +7,10 @@ set_wire_values
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The scan inputs' tie net waits for the stitch. Repair inside timing-driven
+# placement would buffer it for the fanout limit and hide scan inputs from the stitch.
+set_dont_touch [get_nets scan_tie_low]
+
 # GLOBAL PLACEMENT
 # The partitions are fixed blocks; the top's own cells go to the spine and the
 # channels. They fill about a seventh of the spine, so a target of 0.50 spreads
@@ -27,6 +31,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # nearest to its partition. The flops crowd the east half of the spine, so
 # the western segments reach past their own column.
 source $flow_dir/scan_stitch.tcl
+unset_dont_touch [get_nets scan_tie_low]
 set block [ord::get_db_block]
 set apb_flops {}
 foreach pin [all_registers -clock pclk -clock_pins] {
