@@ -297,11 +297,12 @@ check-floorplan-faults: $(BUILD)/partition/place.odb
 	  echo "fault $$name fails $$item"; \
 	done
 
-# The routed partition's figures join the gate once its final stage has run.
+# Each routed level's figures join the gate once its final stage has run.
 check-slack: $(BUILD)/partition/place.odb $(BUILD)/top/place.odb
 	$(PYTHON) checks/slack_gate.py signoff/pending \
 	  $(BUILD)/partition/reports/place_summary.txt:partition $(BUILD)/top/reports/place_summary.txt:top \
-	  $(if $(wildcard $(BUILD)/partition/final.def),$(BUILD)/partition/reports/final_summary.txt:partition:final)
+	  $(if $(wildcard $(BUILD)/partition/final.def),$(BUILD)/partition/reports/final_summary.txt:partition:final) \
+	  $(if $(wildcard $(BUILD)/top/final.def),$(BUILD)/top/reports/final_summary.txt:top:final)
 
 check-latency:
 	LATENCY_FILES=tb/vsu_tb.f tests/latency/run.sh
@@ -527,9 +528,12 @@ check-floorplan-final-faults:
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one, so that one failure does not hide the rest.
 CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x \
-  synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition placed-views-partition \
+  synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition \
+  cts-partition route-partition eco-partition final-partition views-partition \
   synth-top place-top check-floorplan-top early-top \
-  cts-partition route-partition eco-partition final-partition check-slack
+  cts-top route-top final-top check-slack \
+  check-scan-shift-partition check-scan-shift-top check-cell-mix check-cell-mix-faults \
+  check-floorplan-final-partition check-floorplan-final-top check-floorplan-final-faults check-flat check-flat-faults
 .PHONY: ci ci-steps
 ci-steps:
 	@echo $(CI_STEPS)

@@ -16,6 +16,17 @@ top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt
 top_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/top/pdn.tcl $(top_PIN_FILES)
 top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow/placed_timing.tcl
 
+# The top's clock tree is balanced to the partition's tree delay as its view
+# gives it, or to its own run's figure where a placed view has none.
+top_PARTITION_SUMMARY = build/partition/reports/final_summary.txt
+top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
+top_cts_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
+top_route_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
+top_route_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
+top_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl flow/gds_merge.py \
+  $(top_PARTITION_SUMMARY) build/partition/final.gds
+top_final_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY) PARTITION_GDS=build/partition/final.gds
+
 # PARTITION VIEWS
 # Abstract LEF and a Liberty model for each corner, each in a session of its
 # own with that corner alone. The hand-off views come from the final database
@@ -72,3 +83,15 @@ build/top/congestion.png: build/top/place.odb flow/picture.tcl
 
 .PHONY: pictures
 pictures: $(foreach level,partition top,build/$(level)/place.png build/$(level)/congestion.png)
+
+# TOP GDS
+# The top's final stage merges its GDS with the partition's and the cells'.
+top_gds_RECIPE = @test -f build/top/final.gds || { echo "the top's final stage writes build/top/final.gds"; exit 1; }
+
+# TOP PICTURE
+# The routed top, drawn from its final DEF.
+build/top/final.png: build/top/final.def flow/picture.tcl
+	DEF=build/top/final.def IMAGE=build/top/final_full.png BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > build/top/final_picture.log 2>&1
+	convert build/top/final_full.png -resize 1400x -colors 64 build/top/final.png
+	rm -f build/top/final_full.png

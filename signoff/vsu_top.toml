@@ -10,6 +10,10 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# POWER
+# The grid is fed over its M9 straps, which are its supply pins, so the
+# default feed points serve. Each partition counts with its own run's power.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vsu_top.func.sdc"]

@@ -1,0 +1,197 @@
+source [file dirname [info script]]/../corners.tcl
+read_db $::env(INPUT)
+
+read_constraints
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_ASAP7* SDF* ICG*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# CLOCK GATE PLACES
+# Synthesis gives each enable one gate, and the output FIFO's entry gates
+# stood at the west end of the 250 um their registers span. Each gate moves
+# to the centre of its registers, which halves the reach of its tree.
+source $flow_dir/top/htree_figures.tcl
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [register_clock_pins [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $registers {
+    set box [[$block findInst [lindex [split $pin /] 0]] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+}
+detailed_placement
+
+# H-TREE
+source $flow_dir/top/htree.tcl
+detailed_placement
+check_placement -verbose
+
+# TREES OF THE TOP'S SINKS
+# A tree is built below each column's tap, below every clock gate of the
+# top and for pclk. The H-tree itself is left as it stands, since only the
+# listed nets get trees.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend gated_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set apb_clock_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks pclk] sources] 0]]] getNet]
+set tree_nets [concat [lmap net [concat $top_taps $gates_taps [dict values $south_taps]] {$net getName}] \
+  $gated_nets [$apb_clock_net getName]]
+puts "trees on [llength $tree_nets] nets, [llength $gated_nets] behind clock gates"
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 30 -max_sink_slew 75 -no_gate_clones
+estimate_parasitics -placement
+
+# BALANCE TO THE PARTITIONS
+# The partitions' registers are clocked the view's tree delay after their
+# pins. Each column's own registers, and the registers behind each of its
+# clock gates, get a chain of buffers ahead of their tree until their mean
+# arrival matches that of the column's two partitions. Port registers on
+# both sides of a boundary are then clocked together. Buffers, not delay
+# cells, make the chains, so that they scale over the corners as the
+# partitions' own trees do.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set chain_cells {}
+proc delay_to_target {load_pins registers target prefix} {
+  global block chain_cells
+  set arrival [mean [arrivals $registers max]]
+  set box [[$block findInst [lindex [split [lindex $load_pins 0] /] 0]] getBBox]
+  set links 0
+  while {$target - $arrival > 8.0 && $links < 40} {
+    set location [list [expr {[um [$box xMin]] - 0.54 * ($links % 6 + 1)}] [expr {[um [$box yMin]] + 0.27 * ($links / 6)}]]
+    set link [insert_buffer -load_pins [get_pins $load_pins] -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
+      -buffer_name ${prefix}_$links -net_name ${prefix}_$links]
+    lappend chain_cells [get_full_name $link]
+    incr links
+    estimate_parasitics -placement
+    set arrival [mean [arrivals $registers max]]
+  }
+  return [list $links $arrival]
+}
+
+# Registers on a tap, and those behind each clock gate below another tap
+proc balance_taps {register_tap gate_tap target label} {
+  global block
+  set lines {}
+  set registers [register_clock_pins $register_tap]
+  set loads {}
+  foreach iterm [$register_tap getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $registers]} {
+    set before [mean [arrivals $registers max]]
+    lassign [delay_to_target $loads $registers $target htree_delay_[$register_tap getName]] links after
+    lappend lines [format "%s target %.1f ps: %d registers from %.1f to %.1f ps with %d buffers" \
+      $label $target [llength $registers] $before $after $links]
+  }
+  foreach gate [clock_gates_below $gate_tap] {
+    set registers [register_clock_pins [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} {
+      continue
+    }
+    set before [mean [arrivals $registers max]]
+    lassign [delay_to_target [list [$gate getName]/CLK] $registers $target htree_delay_[$gate getId]] links after
+    lappend lines [format "%s target %.1f ps: %d registers behind %s from %.1f to %.1f ps with %d buffers" \
+      $label $target [llength $registers] [$gate getName] $before $after $links]
+  }
+  return $lines
+}
+
+set balance_lines {}
+for {set column 0} {$column < 4} {incr column} {
+  set pins {}
+  foreach pin [partition_clock_pins] {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    if {[column_of [um [[$inst getBBox] xCenter]]] == $column} {
+      lappend pins $pin
+    }
+  }
+  lappend balance_lines {*}[balance_taps [$block findNet htree_tap_top_$column] [$block findNet htree_tap_gates_$column] \
+    [mean [partition_register_arrivals $pins]] "column $column"]
+}
+lappend balance_lines {*}[balance_taps [dict get $south_taps top] [dict get $south_taps gates] \
+  [mean [partition_register_arrivals [partition_clock_pins]]] "south strip"]
+if {[llength $chain_cells]} {
+  set_dont_touch $chain_cells
+}
+detailed_placement
+foreach line $balance_lines {
+  puts $line
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+tee -file $reports/cts_tree_built.rpt {report_clock_latency -include_internal_latency -digits 1}
+tee -append -file $reports/cts_tree_built.rpt {report_clock_skew -include_internal_latency -digits 1}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+# As in placement, timing is repaired on the global routes, because the
+# placement estimate makes the bus wires over the partitions several times
+# slower than their M6 and M7 tracks. Both corners are loaded, so hold is
+# repaired at SS and FF together. A hold margin of 10 ps padded 4,670 ends,
+# most of them scan paths between trees that share only the column node,
+# and took hold buffers to 11.5% of the cell area, so the margin is 2 ps. The electrical repair is left to
+# placement: on global routes it also buffers every net over a partition
+# against crosstalk, which no limit asks for (17,493 buffers in one run).
+set_global_routing_layer_adjustment * 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 2
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins} > $reports/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins} > $reports/cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+tee -file $reports/cts_tree.rpt {report_clock_latency -include_internal_latency -digits 1}
+tee -append -file $reports/cts_tree.rpt {report_clock_skew -include_internal_latency -digits 1}
+tee -append -file $reports/cts_tree.rpt {report_clock_skew -hold -include_internal_latency -digits 1}
+report_design_area
+
+write_figures $reports/cts_summary.txt
+htree_figures $reports/cts_summary.txt
+puts [read [open $reports/cts_summary.txt]]
+
+write_db $::env(OUTPUT)
