@@ -41,10 +41,10 @@ add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.096 -pitch [expr {$column_pitch / 10}] \
   -offset [expr {($channel - $strap_pair) / 2}]
-# Straps of 0.5 um and wider that run side by side for 1.8 um or more need
-# 0.5 um between them on M8 and M9; at 0.4 um every M8 pair failed the rule.
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 0.5 -pitch 43.2 -offset 8.0
+# Straps 1 um wide or more that run side by side for 1.8 um or more need
+# 1.0 um between them on M8 and M9 (the technology LEF's spacing table).
+add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
 add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}
