@@ -99,6 +99,12 @@ module vsu_tb;
   logic [383:0] beat_queue [$];
   bit presented = 0;
   int unsigned input_gap_percent = 0;
+  longint unsigned beats_taken = 0;
+  longint unsigned source_pause_after = 0;      // beat count after which the source idles one cycle
+  int unsigned rate_left = 0;                   // beats still to come in the full-rate phase
+  int unsigned rate_span = 0;
+  int unsigned rate_valid = 0;
+  int unsigned rate_low = 0;
   int ready_mode = READY_HIGH;
   int unsigned ready_percent = 70;
 
@@ -126,7 +132,16 @@ module vsu_tb;
   // INPUT DRIVER AND MONITOR
   // A beat, once presented, is held until it is taken.
   always @(posedge clk) begin
+    bit pause;
+    pause = 0;
     cycle++;
+    if (rate_left != 0 && (in_valid || rate_span != 0)) begin
+      rate_span++;
+      rate_valid += in_valid;
+      rate_low += !in_ready;
+      if (in_valid && in_ready)
+        rate_left--;
+    end
     if (in_valid && in_ready) begin
       if (armed && !rst_n)
         fail("input beat taken while rst_n is low");
@@ -141,10 +156,12 @@ module vsu_tb;
       last_progress = cycle;
       void'(beat_queue.pop_front());
       presented = 0;
+      beats_taken++;
+      pause = beats_taken == source_pause_after;
     end else if (in_valid && rst_n && armed) begin
       count_input_stalls++;
     end
-    if (!presented && beat_queue.size() != 0 && $urandom_range(99) >= input_gap_percent)
+    if (!presented && !pause && beat_queue.size() != 0 && $urandom_range(99) >= input_gap_percent)
       presented = 1;
     in_valid <= presented;
     if (presented)
@@ -577,6 +594,46 @@ module vsu_tb;
     end_test();
   endtask
 
+  // FULL RATE
+  // in_valid is held high for 2000 cycles, with the source idle for one cycle in the
+  // middle. Every beat carries two triangles for two bins, so each bin takes one
+  // triangle every fourth beat, drawn from 64 indices of its own. No end bit is sent,
+  // no batch comes near a limit and no table clear runs, so neither the credit rule nor
+  // admission can hold a pair, and in_ready must be high in every cycle of the phase.
+  task automatic full_rate_phase();
+    int unsigned beats = 2000;
+    int unsigned pool [8][$];
+    int unsigned used [8];
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned base = fresh_index() & 32'hFFFF_FF00;
+      for (int i = 0; i < 64; i++)
+        pool[bin].push_back(base + i);
+      used[bin] = 0;
+    end
+    wait_sent();
+    rate_span = 0;
+    rate_valid = 0;
+    rate_low = 0;
+    rate_left = beats;
+    source_pause_after = beats_taken + beats / 2;
+    for (int n = 0; n < beats; n++) begin
+      logic [191:0] slot [2];
+      for (int s = 0; s < 2; s++) begin
+        int bin = (2 * n + s) % 8;
+        int unsigned j = used[bin]++;
+        slot[s] = triangle_in_bin(bin, pool[bin][j % 64], pool[bin][(j + 21) % 64], pool[bin][(j + 43) % 64]);
+      end
+      send_beat(slot[0], slot[1]);
+    end
+    while (rate_left != 0)
+      @(posedge clk);
+    source_pause_after = 0;
+    if (rate_low != 0 || rate_valid != beats || rate_span != beats + 1)
+      fail($sformatf("full rate: in_ready low in %0d of %0d cycles, in_valid high in %0d (%0d and %0d expected)",
+                     rate_low, rate_span, rate_valid, beats + 1, beats));
+    $display("full rate: %0d beats in %0d cycles, in_ready low in %0d", beats, rate_span, rate_low);
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] value;
@@ -591,6 +648,12 @@ module vsu_tb;
     apb_expect(ADDR_SPLIT_Y, 32'hFFFF, 1024);
     for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
       apb_expect(a, 32'hFFFF_FFFF, 0);
+
+    // Sustained input rate, then the counters, INPUT_STALLS among them
+    full_rate_phase();
+    send_end();
+    wait_idle();
+    check_counters();
 
     // Every read-write field, several patterns
     // Upper bits of the splits and of CTRL read 0
@@ -1335,7 +1398,55 @@ module vsu_tb;
     end
     $display("sharing: %0d banks, %0d triangles a bin (%0d warm-up, %0d reuse), %0d vertices a bin, %0d duplicates",
              table_banks, sent[0], warm[0].size(), reuse, share_vertices[0], share_duplicates);
+    held_window_phase();
     finish_run();
+  endtask
+
+  // HELD WINDOW
+  // An end of draw holds the triangles behind it at arbitration until it is allocated, so
+  // the four triangles sent right after it fill the window and meet the arbitration
+  // together once the barrier opens, in bins 0 and 4. In each pattern two positions
+  // hold indices x and y of one bank in the upper half, and every other position
+  // holds f of another bank.
+  // Only the older of x and y may issue in the first cycle, and every repeat of f must
+  // merge with the first, so the pattern's batch in each bin holds exactly three vertices.
+  // A pattern takes five entries of the partition, the end and four triangles, which moves
+  // the window's ring by one slot, so four runs of a pattern meet every alignment.
+  task automatic held_window_phase();
+    int older_position [$] = '{0, 3, 0, 1, 4, 2, 6};
+    int younger_position [$] = '{11, 11, 9, 10, 8, 7, 9};
+    int patterns = 0;
+    foreach (older_position[n])
+      for (int run = 0; run < 4; run++) begin
+        int unsigned base = fresh_index() & 32'hFFFF_FF00;
+        int unsigned bank = table_banks / 2 + $urandom_range(table_banks / 2 - 1);
+        int unsigned other = (bank + 1 + $urandom_range(table_banks - 2)) % table_banks;
+        int unsigned x [$];
+        int unsigned f [$];
+        int unsigned index [12];
+        for (int i = 0; i < 256; i++) begin
+          if (spec_bank(base + i) == bank && x.size() < 2)
+            x.push_back(base + i);
+          if (spec_bank(base + i) == other && f.size() < 1)
+            f.push_back(base + i);
+        end
+        for (int k = 0; k < 12; k++)
+          index[k] = (k == older_position[n]) ? x[0] : (k == younger_position[n]) ? x[1] : f[0];
+        send_end();
+        for (int bin = 0; bin < 8; bin += 4) begin
+          send_beat(triangle_in_bin(bin, index[0], index[1], index[2]), triangle_in_bin(bin, index[3], index[4], index[5]));
+          send_beat(triangle_in_bin(bin, index[6], index[7], index[8]), triangle_in_bin(bin, index[9], index[10], index[11]));
+        end
+        // The next end enters an empty window once the flagged batches of this one are out
+        wait_sent();
+        while (model.pending_count() > 8 || batch_beats.size() != 0)
+          @(posedge clk);
+        wait_cycles(16);
+        patterns++;
+      end
+    send_end();
+    wait_idle();
+    $display("held window: %0d patterns", patterns);
   endtask
 
   // MAIN RESET
