@@ -120,5 +120,5 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - R14
      - No testbench run holds ``in_valid`` high at full rate long enough to show that ``in_ready`` stays high, so a credit that returns a cycle late would cut the input rate by a third unseen.
      - low
-     - A run with ``in_valid`` high for 2,000 cycles and a one-cycle stall of the source, checking the acceptance rate.
-     - To be added to the testbench
+     - A phase with ``in_valid`` high for 2,000 beats and one idle cycle of the source, in which ``in_ready`` must stay high throughout. The traffic stays far below every partition's credit loop, because the credit return delay cannot be seen at the ports, so the phase checks a sufficient condition rather than the exact one.
+     - ``+test=registers`` (full-rate phase, then ``INPUT_STALLS`` reads 0)
