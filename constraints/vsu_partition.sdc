@@ -34,9 +34,6 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-# The kit's Liberty sets no fanout limit, so the design sets its own, which
-# repair in placement and after the tree keeps to.
-set_max_fanout 32 [current_design]
 
 # BOUNDARY PORTS
 # Every port is registered at its pin on both sides of the boundary. The top's

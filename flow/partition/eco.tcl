@@ -56,7 +56,30 @@ proc closed {figures} {
     && [dict get $figures fanout_violations] == 0}]
 }
 
-set figures [extract_and_time routed]
+# SHORTS LEFT BY THE ROUTER
+# The router can end with a few violations, and extraction refuses a layout
+# with shorts. The nets of every violation then lose their wires, the first
+# round routes them again, and the routed database is not timed.
+drt::check_drc -output_file $reports/eco_input_drc.rpt
+set drc_nets {}
+set file [open $reports/eco_input_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend drc_nets $name
+      }
+    }
+  }
+}
+close $file
+set drc_nets [lsort -unique $drc_nets]
+puts "router violations in the routed database: [llength $drc_nets] nets to route again"
+if {[llength $drc_nets]} {
+  set figures [list setup_wns_ps -1 hold_wns_ps -1 slew_violations 0 capacitance_violations 0 fanout_violations 0]
+} else {
+  set figures [extract_and_time routed]
+}
 
 # PORT BUFFERS
 # Sign-off wants a buffer between each input port and the logic behind it.
@@ -106,6 +129,16 @@ while {$round == 0 || (![closed $figures] && $round < 3)} {
   global_route -start_incremental
   if {$round == 1} {
     add_port_buffers
+    foreach name $drc_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name of the router's report"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
