@@ -2,7 +2,8 @@
 """Fails on negative slack or router violations that signoff/pending does not list.
 
 Usage: slack_gate.py PENDING SUMMARY:LEVEL[:STAGE] ...
-Each summary holds lines 'NAME VALUE'. Every NAME ending in _wns_ps that is
+Each summary holds lines 'NAME VALUE', and the top's 'tap PIN VALUE' lines
+give the clock arrival at each H-tree tap. Every NAME ending in _wns_ps that is
 negative, and a nonzero router_violations, pass only where the pending list
 has a row STAGE_FIGURE_LEVEL, FIGURE being NAME without _wns_ps (STAGE is
 placement by default: placement_setup_partition). A missing file, an unread
@@ -27,6 +28,9 @@ def read_summary(path):
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words:
+                continue
+            if len(words) == 3 and words[0] == "tap":
+                figures[f"tap_{words[1]}_ps"] = float(words[2])
                 continue
             if len(words) != 2:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")

@@ -24,14 +24,15 @@ fail() {
 [ -f "$netlist" ] || fail "no netlist $netlist"
 
 # CELL MODELS
-# The platform's models are written for RVT. The LVT cells behave the same, so
-# a copy under their names is made, without the shared primitives.
-if [ ! -s "$cells/rvt.v" ]; then
+# The platform's models are written for RVT. The LVT and SLVT cells behave the
+# same, so a copy under their names is made for each, without the shared primitives.
+if [ ! -s "$cells/slvt.v" ]; then
   for group in AO INVBUF OA SEQ SIMPLE; do
     cat "$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_${group}_RVT_*.v
   done > "$cells/rvt.v"
   cat "$PLATFORM_DIR/verilog/stdcell/empty.v" >> "$cells/rvt.v"
   sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/rvt.v" > "$cells/lvt.v"
+  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$cells/rvt.v" > "$cells/slvt.v"
 fi
 
 # CHAIN MAP
@@ -54,6 +55,7 @@ chains=$(sed -n 's/^+chains=//p' "$work/chains.args")
 {
   echo "$cells/rvt.v"
   echo "$cells/lvt.v"
+  echo "$cells/slvt.v"
   echo tb/models/fakeregfile_64x64.sv
   echo tb/models/fakeram_256x64.sv
   echo tb/models/fakeram7_64x256.sv
