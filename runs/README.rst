@@ -197,5 +197,50 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - n/a
      - n/a
      - 226,969 die
+   * - Input stage credit count and output FIFO banks, commit 83ffc7d (``top_input_loop.rst``)
+     - top
+     - global route
+     - +23.6
+     - 0
+     - -5.8
+     - 23
+     - n/a
+     - 226,969 die
+   * - Output FIFO front registers at the pins, not kept (``top_output_head.rst``)
+     - top
+     - global route
+     - -39.9
+     - -230.4
+     - -5.6
+     - n/a
+     - n/a
+     - 226,969 die
+   * - Fanout limit of 32, commit 4107554 (``partition_fanout_limit.rst``)
+     - partition
+     - detailed route, 8 shorts left
+     - global routes -71.5
+     - -4,982
+     - n/a
+     - 1,410
+     - 8
+     - 21,118 die
+   * - Both levels to GDS, commit 52515c9 (``first_gds.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - -11.7 (SS); global routes at placement -38.0
+     - -14.0
+     - +11.8 (FF)
+     - 996
+     - 0
+     - 21,118 die
+   * - Both levels to GDS, commit 52515c9 (``first_gds.rst``)
+     - top
+     - GDS, extracted
+     - -176.1 (SS); global routes at placement +9.5
+     - -7,390
+     - -25.3 (FF)
+     - 34
+     - 0
+     - 235,751 die
 
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top).
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 52515c9.
