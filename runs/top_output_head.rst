@@ -99,3 +99,26 @@ Open points
 * A first version with the 16 bank copies loaded directly read -92.6 ps (``head_bank_q[15]`` to ``out_last``), and one without the floorplan addition read -54.5 ps with ``loaded_q`` in the spine.
 * Some front registers were placed up to y = 14.3 um, above the strip.
 * No clock tree was built, so the early clock of the new gates was not measured.
+
+After the clock tree
+====================
+
+The same change was built again on commit 7b9e210, through the top's clock tree, routing and extraction, with the routed partition's views of commit 52515c9, beside the top of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, routed, SS
+     - Commit 52515c9 (kept RTL)
+     - Front registers at the pins
+   * - setup WNS on global routes at placement (ps)
+     - +9.5
+     - -93.3
+   * - setup WNS after routing, before fill (ps)
+     - -176.1 (final stage)
+     - -245.1
+   * - worst endpoint
+     - ``clockgate$_3/ENA``, from ``out_ready``
+     - ``u_output_fifo.g_front[0].u_front_gate.u_cell``, from ``out_ready``
+
+With the fronts at the pins the gates stand beside ``out_ready``, but their clock is still early by their own registers' tree, and the check loses more than the shorter wire gains. Both versions fail for the same reason: ``out_ready`` arrives 370 ps after the mean register clock and feeds the enable of a clock gate. A fix has to keep ``out_ready`` away from every clock gate's enable (a registered ``out_ready``, or registers loaded through a data multiplexer rather than a gated clock). Neither was tried.
