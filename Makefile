@@ -17,7 +17,7 @@ export PLATFORM_DIR
 
 LEVELS := partition top
 LAYOUT_STAGES := floorplan place cts route eco final
-ECO_LEVELS := partition
+ECO_LEVELS := partition top
 partition_DESIGN := vsu_partition
 top_DESIGN := vsu_top
 

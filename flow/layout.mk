@@ -10,6 +10,7 @@ partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tc
 partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_route_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_eco_INPUTS = flow/setup.tcl flow/corners.tcl
+top_eco_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/gds_merge.py
 
 top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt

@@ -1,0 +1,79 @@
+source [file dirname [info script]]/../corners.tcl
+read_db $::env(INPUT)
+
+set ::clock_tree_built 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set summary_file $reports/eco_summary.txt
+file delete -force $summary_file
+
+# EXTRACTED WIRES
+# One extraction serves both corners, as in the final stage. The constraints
+# are read before the parasitics, since a load set after them is timed wrongly.
+proc read_mode {sdc name} {
+  set ::scan_enable_free 1
+  read_sdc $sdc
+  set_false_path -from [get_ports scan_en]
+  set_wire_values
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_$name.spef
+  }
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/eco_$name.spef
+}
+
+proc note_figures {name} {
+  set summary [open $::summary_file a]
+  puts $summary [format "%s_setup_wns_ps %.1f" $name [worst_slack slow max]]
+  puts $summary [format "%s_hold_wns_ps %.1f" $name [expr {min([worst_slack slow min], [worst_slack fast min])}]]
+  close $summary
+}
+
+extract routed
+read_mode $::env(SDC_SHIFT) routed
+note_figures routed_shift
+read_mode $::env(SDC_FUNC) routed
+note_figures routed_func
+
+# REPAIR
+# Hold is repaired in both modes, shift first, because the scan inputs are
+# false paths in func and their first flops sit at the far end of a tree.
+# Setup is repaired in func only, since shift runs at 10 ns. SLVT is free here
+# as in the partition's ECO stage. The H-tree and its chains stay as built.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+set_global_routing_layer_adjustment * 0.25
+global_route -start_incremental
+read_mode $::env(SDC_SHIFT) routed
+repair_timing -hold -hold_margin 5
+read_mode $::env(SDC_FUNC) routed
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+set start_time [clock seconds]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+set detailed_route_seconds [expr {[clock seconds] - $start_time}]
+set violations [drt::detailed_route_num_drvs]
+write_db $::env(OUTPUT)
+if {$violations > 0} {
+  puts "eco: $violations router violations"
+  exit 1
+}
+
+# FIGURES
+extract repaired
+read_mode $::env(SDC_SHIFT) repaired
+note_figures repaired_shift
+read_mode $::env(SDC_FUNC) repaired
+note_figures repaired_func
+set summary [open $summary_file a]
+puts $summary "router_violations $violations"
+puts $summary "detailed_route_s $detailed_route_seconds"
+close $summary
+puts [read [open $summary_file]]
