@@ -242,5 +242,14 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 34
      - 0
      - 235,751 die
+   * - Top ECO stage on that layout, commit bf952c0 (``first_gds.rst``, ``flat_timing.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -135.4 (SS); flat -116.3
+     - -7,358
+     - +7.7 (FF); flat shift -62.1
+     - n/a
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 52515c9.

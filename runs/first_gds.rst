@@ -89,3 +89,32 @@ Hold at FF misses by 25 ps from the input port register to the credit count and 
 Hold buffers are 14.49% of the top's own cell area (12,395 buffers), 5.1% of the unit's.
 
 Not run on this build: the top's whole sign-off run and flat timing across both levels (see ``runs/README.rst`` for what followed), IR drop at the top, and a top ECO stage.
+
+Top ECO stage
+=============
+
+The top's ECO stage (commit bf952c0) was then run on the routed top of this build. It repaired hold in shift and func and setup in func on extracted wires, with 1,274 hold buffers, and routed the touched nets with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO
+     - After the ECO
+     - Final stage after the ECO
+   * - func setup WNS at SS (ps)
+     - -160.1
+     - -119.3
+     - -135.4
+   * - func hold WNS, worse of SS and FF (ps)
+     - -25.3
+     - +7.4
+     - +7.7 (FF)
+   * - shift hold WNS (ps)
+     - -31.3
+     - +7.4
+     - not printed
+   * - hold buffers, share of the top's cell area
+     - 12,395, 14.49%
+     -
+     - 13,669, 15.75%
