@@ -252,7 +252,7 @@ The main clock uses an H-tree from the ``clk`` pin to a tap at each partition's 
 * M6 carries it along the spine to the quarter points (x about 223 and 660, 218 um each way), then to the column centres (x about 114, 332, 551 and 769, 109 um each way).
 * M7 drops about 21 um from each column node to the clock pins of the two partitions at the spine edges.
 
-Every branch has the same length, layers and buffers, about 476 um from the pin to a tap on the as-built outline. The clock tree has not been built yet. The top's own flip-flops hang off the column nodes through trees built to the partitions' insertion delay, so that port registers on both sides of a partition boundary see nearly the same clock.
+Every branch has the same length, layers and buffers, about 476 um from the pin to a tap on the as-built outline. The routed tree of commit 52515c9 has five buffers from the pin to each tap, with taps 11.4 ps apart and the unit at 553 ps of insertion at SS (runs/first_gds.rst). The top's own flip-flops hang off the column nodes through trees built to the partitions' insertion delay, so that port registers on both sides of a partition boundary see nearly the same clock.
 
 .. list-table:: Clock budget (estimates until the first clock-tree run)
    :header-rows: 1
