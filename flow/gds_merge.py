@@ -56,6 +56,39 @@ gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolut
 for gds in arguments.gds:
     layout.read(gds, gds_options)
 
+# HARDENED BLOCKS
+# The DEF reader placed the mirrored (FS) copies of a block one block height
+# too low, over the spine. Each block instance is moved so that its box starts
+# at the lower-left corner that the DEF gives it, and the script fails if any
+# instance finds no DEF component of its cell, mirror and column.
+with open(arguments.def_file) as file:
+    text = file.read()
+components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.M)
+def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+scale = layout.dbu * def_units
+block_macros = set()
+for lef in arguments.lef:
+    with open(lef) as file:
+        block_macros.update(re.findall(r"^\s*MACRO\s+(\S+)\s*\n(?:(?!\s*END\b).*\n)*?\s*CLASS\s+BLOCK\b", file.read(), re.M))
+blocks = {name for name in used if name in block_macros and name in drawn and name not in missing}
+moved = 0
+for instance in list(top.each_inst()):
+    name = instance.cell.name
+    if name not in blocks:
+        continue
+    box = instance.bbox()
+    mirrored = instance.trans.is_mirror()
+    matches = [c for c in components if c[1] == name and (c[4] == "FS") == mirrored
+               and round(int(c[2]) / scale) == box.left]
+    if len(matches) != 1:
+        print(f"no single DEF component for the {name} instance at {box.left * layout.dbu:.3f} um")
+        sys.exit(1)
+    shift = pya.Vector(0, round(int(matches[0][3]) / scale) - box.bottom)
+    if shift.y != 0:
+        instance.transform(pya.Trans(shift))
+        moved += 1
+print(f"block instances moved to their DEF places: {moved}")
+
 # Cells that the GDS files brought but the design does not use
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
