@@ -1,12 +1,14 @@
 set sources {}
 set blackboxes {}
 set extra_libs {}
+set ungated {}
 set effort medium
 foreach word $argv {
-  if {[regexp {^(top|out|sdc|threads|effort|blackbox|lib)=(.*)$} $word -> key value]} {
+  if {[regexp {^(top|out|sdc|threads|effort|blackbox|lib|ungated)=(.*)$} $word -> key value]} {
     switch $key {
       blackbox { lappend blackboxes $value }
       lib      { lappend extra_libs $value }
+      ungated  { lappend ungated $value }
       default  { set $key $value }
     }
   } else {
@@ -55,7 +57,14 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # Inferred gates get their test enable tied low. The scan step must connect it
 # to scan_en, or the registers behind a closed gate will not shift.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# Registers named by ungated= keep an enable multiplexer. They launch to output
+# pins, and a gate would clock them ahead of the plain tree that the port budget
+# counts from.
+set gating_options [list -cells ICGx1_ASAP7_75t_R -min_bits 8]
+if {[llength $ungated]} {
+  lappend gating_options -except $ungated
+}
+set_clock_gating {*}$gating_options
 
 # DESIGN
 set read_options [list -top $top]
