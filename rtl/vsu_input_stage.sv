@@ -156,11 +156,10 @@ module vsu_input_stage
   end
 
   // PORT REGISTER
-  // Loaded at every edge, with no enable, so that its clock is the plain tree's like
-  // that of every other register at the pins. The pair is read only in the cycle
-  // after its accept, while port_valid_q is set: the issue takes it if the queue is
-  // empty, and it is copied into the queue at the next edge.
+  // Loaded by the accept alone. The pair stays here for one cycle, in which the issue
+  // takes it if the queue is empty, and is copied into the queue at the next edge.
   logic                    port_valid_q;
+  logic                    port_clk;
   slot_entry_t [SLOTS-1:0] port_entry_q;
 
   always_ff @(posedge clk) begin
@@ -171,7 +170,14 @@ module vsu_input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  vsu_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_entry_q <= input_entry;
   end
 

@@ -83,9 +83,9 @@ module vsu_registers
   end
 
   // REQUEST FIELDS
-  // The fields are held from before the request rises until the acknowledge, and an
-  // access is carried out at least one cycle after serve, so a copy taken every cycle
-  // has settled when it is used. The address is decoded on the way in, and the access
+  // The fields are held from before the request rises until the acknowledge, so they
+  // have settled two clk edges before the synchronized request shows, and they are
+  // copied once, on serve. The address is decoded on the way in, and the access
   // starts from one-hot selects.
   localparam int REGISTERS = 13;
   localparam int SELECT_ID = 0;
@@ -103,11 +103,13 @@ module vsu_registers
   logic [15:0]          data_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < REGISTERS; i++) begin
-      read_select_q[i] <= (request_address == REGISTER_ADDRESS[i][11:2]) & !request_write;
-      write_select_q[i] <= (request_address == REGISTER_ADDRESS[i][11:2]) & request_write;
+    if (serve) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        read_select_q[i] <= (request_address == REGISTER_ADDRESS[i][11:2]) & !request_write;
+        write_select_q[i] <= (request_address == REGISTER_ADDRESS[i][11:2]) & request_write;
+      end
+      data_q <= request_data[15:0];
     end
-    data_q <= request_data[15:0];
   end
 
   logic counter_clear_q;
