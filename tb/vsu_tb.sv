@@ -188,6 +188,8 @@ module vsu_tb;
         if (out_last) begin
           if (test_name == "sharing")
             check_sharing(batch_beats);
+          if (test_name == "inserts")
+            check_inserts(batch_beats);
           model.check_batch(batch_beats);
           batch_beats.delete();
           count_batches++;
@@ -1083,10 +1085,7 @@ module vsu_tb;
     logic [191:0] paired [8][$];
     int unsigned paired_longest = 0;
     deadline = 60000;
-    table_banks = 1;
-    while (table_banks < probe_lanes + 1)
-      table_banks = table_banks * 2;
-    bank_bits = $clog2(table_banks);
+    size_table();
     apb_write(ADDR_CTRL, 1);
 
     // Sets, one per bin, checked collision free on the spec hash
@@ -1449,6 +1448,167 @@ module vsu_tb;
     $display("held window: %0d patterns", patterns);
   endtask
 
+  // TABLE INSERTS
+  // Two phases with one draw each, in every bin. Each triangle sent here carries a class
+  // that the stream monitor checks against the slots it took in its batch.
+  //   close phase: 512 triangles from twelve indices fill a batch, the 513th (C) repeats
+  //     three of them in three banks and closes it on the triangle limit, and after a
+  //     pause the same three come again (E). C is the only triangle in flight at the
+  //     close, so its rewrites all land, and E must hit all three. Two closes a bin, so
+  //     that C covers every bank.
+  //   insert sweep: a triangle A of three new indices in three banks, then after d idle
+  //     beats a triangle B with the same indices, for d from 0 to 15. A writes its three
+  //     entries in one cycle and B reads all three in one cycle, so B sees either all
+  //     three inserts or none, and must come out either all hits or all misses.
+  localparam int CLASS_ANY = 0;
+  localparam int CLASS_MISSES = 1;     // three new slots
+  localparam int CLASS_HITS = 2;       // no new slot
+  localparam int CLASS_WHOLE = 3;      // three new slots or none
+
+  int insert_class [8][$];
+  int unsigned whole_hits = 0;
+  int unsigned whole_misses = 0;
+  int unsigned class_checked = 0;
+
+  function automatic void check_inserts(logic [255:0] beats [$]);
+    logic [255:0] header = beats[0];
+    int unsigned bin = header[2:0];
+    int unsigned vertices = header[33:24];
+    int unsigned triangles = header[43:34];
+    int unsigned vertex_beats = (vertices + 7) / 8;
+    bit seen [512];
+    if (vertices > 512 || triangles > 512 || beats.size() != 1 + vertex_beats + (triangles + 7) / 8)
+      return;
+    foreach (seen[i])
+      seen[i] = 0;
+    for (int j = 0; j < triangles; j++) begin
+      logic [31:0] lane = beats[1 + vertex_beats + j/8][32*(j%8) +: 32];
+      int unsigned new_slots = 0;
+      int kind;
+      for (int k = 0; k < 3; k++) begin
+        int unsigned slot = lane[9*k +: 9];
+        if (slot < vertices && !seen[slot]) begin
+          seen[slot] = 1;
+          new_slots++;
+        end
+      end
+      if (insert_class[bin].size() == 0) begin
+        fail($sformatf("inserts: bin %0d batch %0d triangle %0d was not sent", bin, header[23:8], j));
+        return;
+      end
+      kind = insert_class[bin].pop_front();
+      if (kind != CLASS_ANY)
+        class_checked++;
+      if (kind == CLASS_WHOLE && new_slots == 0)
+        whole_hits++;
+      if (kind == CLASS_WHOLE && new_slots == 3)
+        whole_misses++;
+      if ((kind == CLASS_MISSES && new_slots != 3) || (kind == CLASS_HITS && new_slots != 0)
+          || (kind == CLASS_WHOLE && new_slots != 0 && new_slots != 3)) begin
+        string wanted = (kind == CLASS_MISSES) ? "3" : (kind == CLASS_HITS) ? "0" : "0 or 3";
+        fail($sformatf("inserts: bin %0d batch %0d triangle %0d takes %0d new slots, %s expected", bin,
+                       header[23:8], j, new_slots, wanted));
+      end
+    end
+  endfunction
+
+  task automatic size_table();
+    table_banks = 1;
+    while (table_banks < probe_lanes + 1)
+      table_banks = table_banks * 2;
+    bank_bits = $clog2(table_banks);
+  endtask
+
+  task automatic test_inserts();
+    int unsigned by_bank [8][8][$];
+    int unsigned closes = 2;
+    int unsigned delays = 16;
+    int unsigned passes;
+    deadline = 60000;
+    size_table();
+    passes = (table_banks + 2) / 3;
+    apb_write(ADDR_CTRL, 1);
+
+    // Collision-free sets as in the sharing run, split by bank
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned base = (bin + 1) * 32'h0001_0300 & 32'hFFFF_FF00;
+      for (int i = 0; i < SHARE_SET; i++)
+        by_bank[bin][spec_bank(base + i)].push_back(base + i);
+    end
+
+    // Close phase
+    for (int round = 0; round < closes; round++) begin
+      int unsigned pool [8][$];
+      int unsigned closing [8][3];
+      int unsigned fill = (round == 0) ? 512 : 510;
+      for (int bin = 0; bin < 8; bin++) begin
+        for (int k = 0; k < 3; k++) begin
+          int unsigned bank = (3 * round + k) % table_banks;
+          closing[bin][k] = by_bank[bin][bank].pop_back();
+          pool[bin].push_back(closing[bin][k]);
+        end
+        for (int k = 0; k < 9; k++)
+          pool[bin].push_back(by_bank[bin][k % table_banks].pop_back());
+      end
+      for (int n = 0; n < fill; n++)
+        for (int column = 0; column < 4; column++) begin
+          logic [191:0] slot [2];
+          for (int row = 0; row < 2; row++) begin
+            int bin = column + 4 * row;
+            int unsigned index [3];
+            foreach (index[k])
+              index[k] = pool[bin][$urandom_range(pool[bin].size() - 1)];
+            slot[row] = triangle_in_bin(bin, index[0], index[1], index[2]);
+            insert_class[bin].push_back(CLASS_ANY);
+          end
+          send_beat(slot[0], slot[1]);
+        end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int column = 0; column < 4; column++) begin
+          send_beat(triangle_in_bin(column, closing[column][0], closing[column][1], closing[column][2]),
+                    triangle_in_bin(column + 4, closing[column + 4][0], closing[column + 4][1], closing[column + 4][2]));
+          insert_class[column].push_back(pass == 0 ? CLASS_MISSES : CLASS_HITS);
+          insert_class[column + 4].push_back(pass == 0 ? CLASS_MISSES : CLASS_HITS);
+        end
+        for (int n = 0; n < 40; n++)
+          send_beat(empty_slot(), empty_slot());
+      end
+    end
+    send_end();
+    wait_idle();
+
+    // Insert sweep
+    for (int pass = 0; pass < passes; pass++)
+      for (int d = 0; d < delays; d++)
+        for (int column = 0; column < 4; column++) begin
+          logic [191:0] first [2];
+          logic [191:0] again [2];
+          for (int row = 0; row < 2; row++) begin
+            int bin = column + 4 * row;
+            int unsigned index [3];
+            foreach (index[k])
+              index[k] = by_bank[bin][(3 * pass + k) % table_banks].pop_front();
+            index.shuffle();
+            first[row] = triangle_in_bin(bin, index[0], index[1], index[2]);
+            again[row] = triangle_in_bin(bin, index[(d + 1) % 3], index[(d + 2) % 3], index[d % 3]);
+            insert_class[bin].push_back(CLASS_MISSES);
+            insert_class[bin].push_back(CLASS_WHOLE);
+          end
+          send_beat(first[0], first[1]);
+          for (int n = 0; n < d; n++)
+            send_beat(empty_slot(), empty_slot());
+          send_beat(again[0], again[1]);
+        end
+    send_end();
+    wait_idle();
+    check_counters();
+    $display("inserts: %0d banks, %0d closes a bin, %0d triangles checked, repeats %0d all hits and %0d all misses",
+             table_banks, closes, class_checked, whole_hits, whole_misses);
+    if (class_checked != 8 * (2 * closes + 2 * passes * delays))
+      fail($sformatf("inserts: %0d triangles checked, %0d sent", class_checked, 8 * (2 * closes + 2 * passes * delays)));
+    finish_run();
+  endtask
+
   // MAIN RESET
   // rst_n falls between clock edges in mid-traffic with a register access under way.
   // Accesses during the reset end with pslverr, and the first access after it sees the
@@ -1593,6 +1753,7 @@ module vsu_tb;
       "backpressure": test_backpressure();
       "end_of_draw": test_end_of_draw();
       "sharing": test_sharing();
+      "inserts": test_inserts();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
