@@ -36,6 +36,9 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - ``+test=registers``
      - reset values, every read-write field, unmapped addresses, counters and their clear, traffic under uneven and unordered splits
      - passes
+   * - ``+test=inserts``
+     - in every bin, a batch filled to the triangle limit and closed by a triangle of three earlier hits, whose repeat after a pause must hit all three rewritten entries, then fresh triangles repeated after 0 to 15 idle beats, each repeat all hits or all misses
+     - passes in Verilator (the sign-off command's bench check) on the RTL of commit 1435b6f
    * - ``tests/tag_wrap/run.sh`` (``+test=tag_wrap``)
      - 8,200 one-triangle draws in bin 5, so its tag wraps and an old entry matches again
      - passes
