@@ -53,7 +53,7 @@ FORCE:
 partition_SYNTH_SDC := constraints/vsu_partition.func.sdc
 top_SYNTH_SDC := constraints/vsu_top.func.sdc
 partition_SYNTH_WORDS :=
-top_SYNTH_WORDS = blackbox=vsu_partition ungated=u_output_fifo.show_copy_q* $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW))
+top_SYNTH_WORDS = blackbox=vsu_partition $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW))
 
 define synth_stage
 $(STAMPS)/$(1)-synth.sha: FORCE

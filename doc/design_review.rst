@@ -113,7 +113,7 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - R12
      - Synthesis gives the 16 copies of the output head's bank bit a clock gate whose enable holds ``out_ready``. The gate is placed at the pins and the copies in the spine, so the gated clock net crosses the lower row. With a clock tree the gate's clock pin is early by that net, and the enable check loses the margin that ideal clocks show.
      - medium
-     - Open. Moving the head into front registers at the pins cost 63 ps of setup (runs/top_output_head.rst) and was not kept. The check is measured on the top's clock tree.
+     - Open. Four changes were tried and not kept: front registers at the pins (runs/top_output_head.rst), two front registers loaded from registers only, the same with ungated fronts, and a gate for each 16 bits of the head (runs/top_output_fronts.rst). Each left the top further from setup than the kept RTL, so the miss stands with its figure in the pending list.
      - Top setup at SS after the clock tree (the top's sign-off timing)
    * - R13
      - The plan does not describe the output FIFO's two banks, it takes the issue cycle's budget from the input register although the issue now reads the port register when its queue is empty, and it does not say that ``release_q`` must stay in the spine beside the issue logic.

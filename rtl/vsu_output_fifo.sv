@@ -1,4 +1,4 @@
-// Output FIFO of batch beats with two front registers at the stream pins.
+// Output FIFO of batch beats with a registered head at the stream pins.
 module vsu_output_fifo
   import vsu_pkg::*;
 (
@@ -62,9 +62,14 @@ module vsu_output_fifo
   end
 
   // BANK READ PORTS
-  // Each bank offers its oldest unread beat through a one-hot row select.
+  // Each bank offers its oldest unread beat, and the head at the pins picks one by a
+  // bank bit of its own. The rows move one cycle after a load, from loaded_q, which
+  // is in time because the next load after one from a bank comes from the other bank.
+  // out_ready therefore reaches no register of the spine.
   logic [1:0][BANK_ROWS-1:0]    bank_row_q;   // one-hot, the oldest unread row of each bank
+  logic                         read_bank_q;  // bank of the next row to move
   logic [1:0][STREAM_WIDTH:0]   bank_beat;
+  logic                         loaded_q;     // the head was loaded at the last edge
 
   always_comb begin
     bank_beat = '0;
@@ -77,89 +82,84 @@ module vsu_output_fifo
     end
   end
 
-  // FRONT REGISTERS
-  // Front f holds the oldest unread beat of bank f, so the fronts take the beats in
-  // turn and the pins show them in turn. A front is loaded only from registers (its
-  // own valid flag, the stored count and the load pointer), and loads go in beat
-  // order, one a cycle at most. out_ready therefore reaches only the valid flags, the
-  // select copies and the event flags, all at the pins, and no clock gate.
-  logic [1:0]                    front_valid_q;
-  logic [1:0]                    front_last_q;
-  logic [1:0][STREAM_WIDTH-1:0]  front_data_q;
-  logic [1:0]                    front_load;
-  logic                          load_bank_q;     // front that takes the next stored beat
-  logic                          show_bank_q;     // front at the pins
-  logic [SELECT_COPIES-1:0]      show_copy_q;     // copies of show_bank_q, one per 16 bits
-  logic [POINTER_BITS:0]         count_q;         // stored beats not yet in a front
-  logic                          stored_q;        // count_q is not zero
-  logic [POINTER_BITS:0]         count_next;
-  logic                          load;
-  logic                          loaded_q;        // a stored beat left at the last edge
-  logic                          send;
-
-  assign load = stored_q & !front_valid_q[load_bank_q];
-  assign front_load[0] = load & !load_bank_q;
-  assign front_load[1] = load & load_bank_q;
-  assign count_next = count_q + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(load);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_row_q <= {2{BANK_ROWS'(1)}};
-      load_bank_q <= 1'b0;
-      count_q <= '0;
-      stored_q <= 1'b0;
-      loaded_q <= 1'b0;
-    end else begin
-      if (load) begin
-        bank_row_q[load_bank_q] <= {bank_row_q[load_bank_q][BANK_ROWS-2:0], bank_row_q[load_bank_q][BANK_ROWS-1]};
-        load_bank_q <= !load_bank_q;
-      end
-      count_q <= count_next;
-      stored_q <= (count_next != '0);
-      loaded_q <= load;
+      read_bank_q <= 1'b0;
+    end else if (loaded_q) begin
+      bank_row_q[read_bank_q] <= {bank_row_q[read_bank_q][BANK_ROWS-2:0], bank_row_q[read_bank_q][BANK_ROWS-1]};
+      read_bank_q <= !read_bank_q;
     end
   end
 
   assign storage_pop = loaded_q;
 
-  for (genvar f = 0; f < 2; f++) begin : g_front
-    always_ff @(posedge clk) begin
-      if (front_load[f]) begin
-        front_data_q[f] <= bank_beat[f][STREAM_WIDTH-1:0];
-      end
-    end
+  // HEAD REGISTER
+  // The head drives the pins. Its load, its count of stored beats and its bank bit
+  // depend only on out_ready and registers beside the pins. The send is not qualified
+  // by the port reset, because a send seen inside while out_valid is forced low is
+  // undone by the region reset one edge later.
+  logic                     head_valid_q;
+  logic                     head_last_q;
+  logic [STREAM_WIDTH-1:0]  head_data_q;
+  logic [POINTER_BITS:0]    count_q;        // stored beats, with one loaded at the last edge
+  logic [POINTER_BITS:0]    count_next;
+  logic                     count_one_q;    // count_q is one or more
+  logic                     count_two_q;    // count_q is two or more
+  logic                     occupied;       // a stored beat is not yet in the head
+  logic [SELECT_COPIES-1:0] head_bank_q;    // bank of the oldest stored beat, a copy per 16 bits
+  logic                     send;
+  logic                     head_load;
+  logic                     head_clk;
+  logic [STREAM_WIDTH:0]    head_next;
+
+  assign out_valid = head_valid_q & port_reset_n;
+  assign out_data = head_data_q;
+  assign out_last = head_last_q;
+
+  // A full head is replaced only on a send, an empty one whenever a beat is stored.
+  assign send = head_valid_q & out_ready;
+  assign head_load = occupied & (out_ready | !head_valid_q);
+
+  // The count takes a load one cycle late, from loaded_q, so out_ready reaches only
+  // the head's own registers.
+  assign occupied = loaded_q ? count_two_q : count_one_q;
+  assign count_next = count_q + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(loaded_q);
+
+  for (genvar b = 0; b <= STREAM_WIDTH; b++) begin : g_head_bit
+    assign head_next[b] = head_bank_q[(b % STREAM_WIDTH) / 16] ? bank_beat[1][b] : bank_beat[0][b];
   end
 
-  // PINS
-  // The send is not qualified by the port reset, because a send seen inside while
-  // out_valid is forced low is undone by the region reset one edge later.
-  assign out_valid = front_valid_q[show_bank_q] & port_reset_n;
-  assign out_last = front_last_q[show_bank_q];
-  assign send = front_valid_q[show_bank_q] & out_ready;
+  vsu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
 
-  for (genvar b = 0; b < STREAM_WIDTH; b++) begin : g_pin_bit
-    assign out_data[b] = show_copy_q[b / 16] ? front_data_q[1][b] : front_data_q[0][b];
+  always_ff @(posedge head_clk) begin
+    head_data_q <= head_next[STREAM_WIDTH-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      front_valid_q <= '0;
-      front_last_q <= '0;
-      show_bank_q <= 1'b0;
-      show_copy_q <= '0;
+      head_valid_q <= 1'b0;
+      head_last_q <= 1'b0;
+      loaded_q <= 1'b0;
+      count_q <= '0;
+      count_one_q <= 1'b0;
+      count_two_q <= 1'b0;
+      head_bank_q <= '0;
     end else begin
-      for (int f = 0; f < 2; f++) begin
-        if (front_load[f]) begin
-          front_valid_q[f] <= 1'b1;
-          front_last_q[f] <= bank_beat[f][STREAM_WIDTH];
-        end else if (send && show_bank_q == 1'(f)) begin
-          front_valid_q[f] <= 1'b0;
-        end
+      head_valid_q <= occupied | (head_valid_q & !out_ready);
+      if (head_load) begin
+        head_last_q <= head_next[STREAM_WIDTH];
+        head_bank_q <= ~head_bank_q;
       end
-      if (send) begin
-        show_bank_q <= !show_bank_q;
-        show_copy_q <= ~show_copy_q;
-      end
+      loaded_q <= head_load;
+      count_q <= count_next;
+      count_one_q <= (count_next != '0);
+      count_two_q <= (count_next > (POINTER_BITS+1)'(1));
     end
   end
 
@@ -170,7 +170,7 @@ module vsu_output_fifo
       batch_sent <= 1'b0;
     end else begin
       beat_sent <= send;
-      batch_sent <= send & out_last;
+      batch_sent <= send & head_last_q;
     end
   end
 

@@ -35,6 +35,7 @@ module vsu_partition
   logic [SLOTS-1:0]    tri_end_q;
   logic                drn_grant_q;
   logic                drn_credit_q;
+  logic                tri_index_clk;
 
   // PROBE SIDE TO BATCH SIDE
   logic [ALLOC_TRIANGLES-1:0]                   alloc_triangle_valid;
@@ -48,10 +49,16 @@ module vsu_partition
   logic [1:0]                                   probe_credit;
   logic                                         probe_stall;
 
-  // The index bus is registered at every edge, and is read only in the cycle after a
-  // valid slot. A clock gate enabled by tri_valid would take the port straight to a
-  // gate's enable, whose clock runs ahead of the registers' and leaves it short of setup.
-  always_ff @(posedge clk) begin
+  // The index bus is broadcast to every partition each cycle, so its register only clocks
+  // when a slot is valid here. End marks carry no index.
+  vsu_clock_gate u_tri_index_gate (
+    .clk(clk),
+    .enable(tri_valid[0] || tri_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(tri_index_clk)
+  );
+
+  always_ff @(posedge tri_index_clk) begin
     tri_index_q <= tri_index;
   end
 
