@@ -46,6 +46,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the nine chains are stitched by location after the first global placement, and scan_en holds every scan flop and clock gate in functional mode at 0"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[162]", "in_data[163]", "in_data[164]", "in_data[165]", "in_data[166]", "in_data[167]",
+  "in_data[168]", "in_data[169]", "in_data[170]", "in_data[171]", "in_data[172]", "in_data[173]",
+  "in_data[174]", "in_data[175]", "in_data[176]", "in_data[177]", "in_data[178]", "in_data[179]",
+  "in_data[180]", "in_data[181]", "in_data[182]", "in_data[183]", "in_data[184]", "in_data[185]",
+  "in_data[186]", "in_data[187]", "in_data[188]", "in_data[189]", "in_data[190]", "in_data[191]",
+  "in_data[354]", "in_data[355]", "in_data[356]", "in_data[357]", "in_data[358]", "in_data[359]",
+  "in_data[360]", "in_data[361]", "in_data[362]", "in_data[363]", "in_data[364]", "in_data[365]",
+  "in_data[366]", "in_data[367]", "in_data[368]", "in_data[369]", "in_data[370]", "in_data[371]",
+  "in_data[372]", "in_data[373]", "in_data[374]", "in_data[375]", "in_data[376]", "in_data[377]",
+  "in_data[378]", "in_data[379]", "in_data[380]", "in_data[381]", "in_data[382]", "in_data[383]"
+]
+reason = "bits 191:162 of each triangle slot are reserved and ignored, as the interface specification's slot table states"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]",
+  "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+  "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"
+]
+reason = "APB address bits 1:0 are ignored, and every register holds 16 bits or fewer of the write data, so pwdata[31:16] is never stored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -60,19 +60,37 @@ proc closed {figures} {
 # The router can end with a few violations, and extraction refuses a layout
 # with shorts. The nets of every violation then lose their wires, the first
 # round routes them again, and the routed database is not timed.
-drt::check_drc -output_file $reports/eco_input_drc.rpt
-set drc_nets {}
-set file [open $reports/eco_input_drc.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend drc_nets $name
+proc violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
       }
     }
   }
+  close $file
+  return $nets
 }
-close $file
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name of the router's report"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+drt::check_drc -output_file $reports/eco_input_drc.rpt
+set drc_nets [violation_nets $reports/eco_input_drc.rpt]
 set drc_nets [lsort -unique $drc_nets]
 puts "router violations in the routed database: [llength $drc_nets] nets to route again"
 if {[llength $drc_nets]} {
@@ -129,16 +147,7 @@ while {$round == 0 || (![closed $figures] && $round < 3)} {
   global_route -start_incremental
   if {$round == 1} {
     add_port_buffers
-    foreach name $drc_nets {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        error "no net $name of the router's report"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    destroy_wires $drc_nets
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -147,10 +156,19 @@ while {$round == 0 || (![closed $figures] && $round < 3)} {
   global_route -end_incremental
   check_placement -verbose
 
+  # A route that ends with a few shorts is run again once with the wires of
+  # their nets taken off, as the router can leave them on nets that the round
+  # did not touch.
   set start_time [clock seconds]
   detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/eco_drc.rpt -verbose 1
-  incr detailed_route_seconds [expr {[clock seconds] - $start_time}]
   set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    puts "eco round $round: $violations router violations, routed again without their nets' wires"
+    destroy_wires [lsort -unique [violation_nets $reports/eco_drc.rpt]]
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
+  incr detailed_route_seconds [expr {[clock seconds] - $start_time}]
   if {$violations > 0} {
     write_db $::env(BUILD_DIR)/eco_failed.odb
     puts "eco round $round: $violations router violations"

@@ -42,12 +42,17 @@ note_figures routed_func
 # REPAIR
 # Hold is repaired in both modes, shift first, because the scan inputs are
 # false paths in func and their first flops sit at the far end of a tree.
+# Their paths get 70 ps more hold here than the constraints ask: with the
+# partitions read as views this stage saw +7.4 ps at chain 4's first flop,
+# where sign-off read -44 ps and flat timing -62 ps, and shift has 10 ns of
+# setup to give.
 # Setup is repaired in func only, since shift runs at 10 ns. SLVT is free here
 # as in the partition's ECO stage. The H-tree and its chains stay as built.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set_global_routing_layer_adjustment * 0.25
 global_route -start_incremental
 read_mode $::env(SDC_SHIFT) routed
+set_input_delay {*}[at_mean_arrival clk] -min -70 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 repair_timing -hold -hold_margin 5
 read_mode $::env(SDC_FUNC) routed
 repair_timing -setup -setup_margin 5
