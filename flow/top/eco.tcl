@@ -42,19 +42,68 @@ note_figures routed_func
 # REPAIR
 # Hold is repaired in both modes, shift first, because the scan inputs are
 # false paths in func and their first flops sit at the far end of a tree.
-# Their paths get 70 ps more hold here than the constraints ask: with the
-# partitions read as views this stage saw +7.4 ps at chain 4's first flop,
-# where sign-off read -44 ps and flat timing -62 ps, and shift has 10 ns of
-# setup to give.
+# Each scan input first passes eight buffers at its pin, and its paths get
+# 70 ps more hold here than the constraints ask. With the partitions read as
+# views this stage saw +7.4 ps at chain 4's first flop, where sign-off read
+# -44 ps and flat timing -63 ps: flat timing counts the input from the mean
+# clock of all registers, the partitions' earlier ones among them. Shift has
+# 10 ns of setup to give.
 # Setup is repaired in func only, since shift runs at 10 ns. SLVT is free here
 # as in the partition's ECO stage. The H-tree and its chains stay as built.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set_global_routing_layer_adjustment * 0.25
 global_route -start_incremental
 read_mode $::env(SDC_SHIFT) routed
-set_input_delay {*}[at_mean_arrival clk] -min -70 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+foreach port $scan_inputs {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  set pin [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set box [$pin getBBox]
+  set location [list [expr {[um [$box xMax]] + 2.0}] [um [$box yCenter]]]
+  for {set link 0} {$link < 8} {incr link} {
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+      -buffer_name ${name}_delay_$link -net_name ${name}_delay_$link
+  }
+}
+set_input_delay {*}[at_mean_arrival clk] -min -70 $scan_inputs
 repair_timing -hold -hold_margin 5
 read_mode $::env(SDC_FUNC) routed
+
+# SCAN ENABLE TREE
+# The tree was buffered at placement, and its longest branches broke the slew
+# limit once routed. Every other signal net is held by dont_touch while the
+# slew is repaired, since a repair of all nets also buffered the bus wires and
+# cost 74 ps of setup.
+set block [ord::get_db_block]
+set scan_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend scan_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $scan_nets} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "scan-enable tree: [llength $scan_nets] nets, [llength $held] others held"
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
