@@ -251,5 +251,50 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - n/a
      - 0
      - 235,751 die
+   * - Two front registers in the output FIFO, not kept, commit 1435b6f (``top_output_fronts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -327.0 (SS); global routes at placement -86.2
+     - -22,077
+     - -0.3 (FF)
+     - 1,581
+     - 0
+     - 235,751 die
+   * - A clock gate for each 16 bits of the head, not kept (``top_output_fronts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -296.9 (SS)
+     - not read
+     - +8.4 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Ungated partition index register, not kept, commit 1435b6f (``partition_index_register.rst``)
+     - partition
+     - ECO stage, stopped
+     - -85.7 (SS, routed); global routes at placement -26.2
+     - -5,453
+     - +0.8 (FF, routed)
+     - 1,168
+     - 3 shorts
+     - 21,118 die
+   * - Both levels to GDS on this machine, commit 3828629 (``signoff_excerpts.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - -11.7 (SS); global routes at placement -38.0
+     - -14.0
+     - +11.8 (FF)
+     - 996
+     - 0
+     - 21,118 die
+   * - Both levels to GDS on this machine, commit 3828629 (``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -234.3 (SS); -254.3 before the ECO stage; flat -219.8
+     - -18,186
+     - +1.6 (FF); flat shift -63.4
+     - 62
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 52515c9.
