@@ -262,12 +262,13 @@ bench:
 	done; \
 	test -z "$$failed"
 
-# The sign-off command's checks of the sources: lock, design, bench and mutants.
+# The sign-off command's checks of the sources: lock, design, bench, mutants and,
+# from RTL freeze on, coverage.
 SIGNOFF_JOBS ?= 8
 .PHONY: bench-signoff
 bench-signoff:
-	signoff run signoff/vsu_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_partition.bench
-	signoff run signoff/vsu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_top.bench
+	signoff run signoff/vsu_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_partition.bench
+	signoff run signoff/vsu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsu_top.bench
 
 # OWN CHECKS
 # The floorplan and scan targets of each placed level, the same check on

@@ -6,10 +6,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORRIDORS
 # Temporary blockages keep the straps out of the corridors and are removed once
-# the grid is built. On M7: over each partition of the lower row up to the top
-# of the spine, where the wide buses run north and the clock drops to the
-# partitions' pins, and up the centre channel, where the clock trunk runs. On
-# M6: along the middle of the spine, where the clock runs to the column taps.
+# the grid is built. On M7: up the centre channel to the spine's middle, where
+# the clock trunk runs, and across the spine at each column centre, where the
+# clock drops to the partitions' pins. On M6: along the middle of the spine,
+# where the clock runs to the column taps. The M7 straps stay over the lower
+# row, where the wide buses run north between them: they take about 5% of the
+# tracks there, and without them each lower partition drew its supply along
+# M6 from the channels, which put the static drop at 54% with the partitions'
+# own power counted.
 set m6 [[$db getTech] findLayer M6]
 set m7 [[$db getTech] findLayer M7]
 proc blockage {layer x1 y1 x2 y2} {
@@ -18,15 +22,20 @@ proc blockage {layer x1 y1 x2 y2} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
 }
 set spine_middle [expr {($spine_bottom + $upper_y) / 2.0}]
+set clock_drop_half_width 6.0
 set corridors {}
 dict for {bin inst} $partitions {
+  set box [$inst getBBox]
+  set column_centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
   if {$bin < 4} {
-    set box [$inst getBBox]
-    lappend corridors [blockage $m7 [expr {[um [$box xMin]] - 0.5}] 0 [expr {[um [$box xMax]] + 0.5}] $upper_y]
+    lappend corridors [blockage $m7 [expr {$column_centre - $clock_drop_half_width}] $spine_bottom \
+      [expr {$column_centre + $clock_drop_half_width}] $upper_y]
   }
 }
 lappend corridors [blockage $m7 [expr {$center_x - $channel / 2}] 0 [expr {$center_x + $channel / 2}] [expr {$spine_middle + 2.16}]]
 lappend corridors [blockage $m6 0 [expr {$spine_middle - 2.16}] $die_width [expr {$spine_middle + 2.16}]]
+# The wide ports' M7 pins lie along the south edge, so no M7 strap reaches it.
+lappend corridors [blockage $m7 0 0 $die_width 2.16]
 
 # UNIT GRID
 # M1 rails and M2 followpins for the spine's cells, joined to M6 through M5
