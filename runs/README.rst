@@ -278,7 +278,7 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 1,168
      - 3 shorts
      - 21,118 die
-   * - Both levels to GDS on this machine, commit 3828629 (``signoff_excerpts.rst``)
+   * - Both levels to GDS on this machine, commits 3828629 and 7309022 (``signoff_excerpts.rst``)
      - partition
      - GDS, after ECO, extracted
      - -11.7 (SS); global routes at placement -38.0
@@ -287,7 +287,7 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 996
      - 0
      - 21,118 die
-   * - Both levels to GDS on this machine, commit 3828629 (``signoff_excerpts.rst``)
+   * - Both levels to GDS on this machine, commit 3828629
      - top
      - GDS, after ECO, extracted
      - -234.3 (SS); -254.3 before the ECO stage; flat -219.8
@@ -296,5 +296,14 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 62
      - 0
      - 235,751 die
+   * - Scan-input buffers, scan-enable slew repair, M7 grid over the lower row, commit 7309022 (``top_grid_ir.rst``, ``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -277.5 (SS); -284.7 before the ECO stage; flat -265.8
+     - -7,794
+     - +8.5 (FF); flat shift +8.5 (FF)
+     - 66
+     - 0
+     - 235,751 die
 
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 52515c9.
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 7309022.
