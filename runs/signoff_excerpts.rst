@@ -90,4 +90,16 @@ Top, the remaining checks but drc and levels, in a second run:
            fail setup/func/FF: -0.048459 ns (at least 0), out_ready to u_output_fifo.u_head_gate.u_cell/ENA; 1 of 20405 endpoints miss, by 0.04846 ns in all [listed]
    PASS  corners      11 of 11 items passed, 2336 s
    PASS  macros       7 of 7 items passed, 2994 s
+   PASS  constrained  19 of 19 items passed, 3265 s
+   FAIL  clocks       11 of 16 items passed, 3266 s
+           fail port_skew/func/SS/clk: 0.10929 ns (at most 0.03705), u_output_fifo.head_data_q[97]$_DFF_P_/CLK at 0.3929, mean 0.5022; 512 of 581 port registers over
+           fail slew/func/TT: 86.379 ps (at most 60), u_input_stage.port_entry_q[75]$_DFF_P_/CLK; 85 of 9385 pins over
+           fail port_skew/func/TT/clk: 0.11078 ns (at most 0.03705), u_output_fifo.head_data_q[97]$_DFF_P_/CLK at 0.2751, mean 0.3859; 512 of 581 port registers over
+           fail port_skew/func/FF/clk: 0.1087 ns (at most 0.03705), u_output_fifo.head_data_q[97]$_DFF_P_/CLK at 0.2119, mean 0.3206; 512 of 581 port registers over
+           fail slew/shift/TT: 86.379 ps (at most 60), u_input_stage.port_entry_q[75]$_DFF_P_/CLK; 85 of 9385 pins over
+   PASS  exceptions   3 of 3 items passed, 3266 s
+   PASS  sdc          23 of 23 items passed, 3270 s
+   OPEN  ir           0 of 2 items passed, 3531 s
+           fail drop/VDD: 6.5663 % (at most 1.5), 46 mV at u_part_2 (562.416, 60.48) [listed]
+           fail drop/VSS: 6.1824 % (at most 1.5), 43.3 mV at u_part_2 (562.224, 60.483) [listed]
 

@@ -24,7 +24,7 @@ Results
    * - static drop, VDD, sign-off (partitions' power)
      - 53.7% at u_part_2
      - not run
-     - not read when this was written
+     - 6.57% at u_part_2 (VSS 6.18%)
    * - static drop, VDD, sign-off (no partition run to read)
      - 4.26% (build of commit 52515c9)
      - 1.95% at the clock root
@@ -37,5 +37,7 @@ Results
      - 0
      - 0
      - 0
+
+The drop still exceeds the top's 1.5% share at the lower partitions, which are fed only through the M6 straps that cross their M5 pins. Wider or denser M6 and M7 straps over the lower row, or feed points nearer to it, were not tried.
 
 The setup figures move by tens of picoseconds between builds whose changes lie far from the failing paths, so the grid's cost in setup is not read from them.
