@@ -2,7 +2,7 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command (signoff 1.6d) on the layout of commit 7309022, each failing item cut to one line. An item marked [listed] stands in ``signoff/pending`` with its figure and cause. The partition's run was made at commit 6b0039e, whose partition layout is the same; its one failure is a pending row under which nothing failed, which has since been removed. The top's whole run was ended when the machine ran out of memory with drc, mutants and the timing checks running together, so the remaining checks ran again without drc and levels; lines that had not come when this was written are missing from the last block.
+Lines from the sign-off command (signoff 1.6d) on the layout of commit 7309022, each failing item cut to one line. An item marked [listed] stands in ``signoff/pending`` with its figure and cause. The partition's run was made at commit 6b0039e, whose partition layout is the same; its one failure is a pending row under which nothing failed, which has since been removed. The top's whole run was ended when the machine ran out of memory with drc, mutants and the timing checks running together, so the remaining checks ran again without drc and levels.
 
 Partition, whole run:
 
@@ -102,4 +102,6 @@ Top, the remaining checks but drc and levels, in a second run:
    OPEN  ir           0 of 2 items passed, 3531 s
            fail drop/VDD: 6.5663 % (at most 1.5), 46 mV at u_part_2 (562.416, 60.48) [listed]
            fail drop/VSS: 6.1824 % (at most 1.5), 43.3 mV at u_part_2 (562.224, 60.483) [listed]
+   PASS  routing      6 of 6 items passed, 3717 s
+   SIGNOFF FAIL vsu_top (not signed off): 10 passed; failed: clocks; open: mutants, ir, slack, electrical; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen,
 
