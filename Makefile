@@ -179,15 +179,38 @@ handoff-partition: $(partition_final_OUTPUT) $(partition_GDS) $(partition_VIEWS)
 	@ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
-# One whole run at a time: the partition first, since the top needs its verdict.
-.PHONY: signoff signoff-partition signoff-top
-signoff: signoff-partition signoff-top
+# One whole run at a time: the partition first, since the top's levels check
+# reads its verdict. The top runs with four jobs, since its drc, mutants and
+# timing checks together outgrow the machine's memory at eight. Every step
+# runs even after a miss, then the own checks, and the target fails if any did.
+SIGNOFF_PARTITION_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 4
+OWN_CHECKS := check-latency check-tag-wrap check-reset-x equiv-partition equiv-top \
+  check-scan-shift-partition check-scan-shift-top check-cell-mix \
+  check-floorplan-final-partition check-floorplan-final-top check-flat
+.PHONY: signoff signoff-partition signoff-top own-checks
+signoff: $(partition_final_OUTPUT) $(partition_GDS) $(top_final_OUTPUT) $(top_GDS)
+	@failed=""; \
+	for step in signoff-partition signoff-top $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "step $$step: pass"; \
+	  else echo "step $$step: FAIL"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi; \
+	echo "every level passed sign-off and every own check passed"
 
 signoff-partition: $(partition_final_OUTPUT) $(partition_GDS)
-	signoff run signoff/vsu_partition.toml -j $(LAYOUT_THREADS)
+	signoff run signoff/vsu_partition.toml -j $(SIGNOFF_PARTITION_JOBS)
 
-signoff-top: $(top_final_OUTPUT) $(top_GDS) signoff-partition
-	signoff run signoff/vsu_top.toml -j $(LAYOUT_THREADS)
+signoff-top: $(top_final_OUTPUT) $(top_GDS)
+	signoff run signoff/vsu_top.toml -j $(SIGNOFF_TOP_JOBS)
+
+own-checks:
+	@failed=""; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "step $$step: pass"; \
+	  else echo "step $$step: FAIL"; failed="$$failed $$step"; fi; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # EARLY CHECKS
 # Constraints and taps on the placed database where there is one, else on the netlist.
@@ -560,4 +583,4 @@ help:
 	@echo "layout:      make {floorplan,place,cts,route,final,views,gds}-{partition,top}, eco-partition"
 	@echo "checks:      make bench bench-signoff early ci"
 	@echo "hand-off:    make handoff-partition"
-	@echo "sign-off:    make signoff (partition, then top)"
+	@echo "sign-off:    make signoff (partition, then top, then the own checks)"
