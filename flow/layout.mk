@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 
 partition_floorplan_INPUTS = flow/setup.tcl flow/pins/place_pins.tcl flow/scan_swap.tcl flow/partition/pdn.tcl
 partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow/placed_timing.tcl
-partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl
+partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl
 partition_route_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_eco_INPUTS = flow/setup.tcl flow/corners.tcl
 top_eco_INPUTS = flow/setup.tcl flow/corners.tcl
@@ -20,7 +20,7 @@ top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow
 # The top's clock tree is balanced to the partition's tree delay as its view
 # gives it, or to its own run's figure where a placed view has none.
 top_PARTITION_SUMMARY = build/partition/reports/final_summary.txt
-top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
+top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl flow/top/htree.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
 top_cts_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
 top_route_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
 top_route_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
@@ -87,7 +87,7 @@ pictures: $(foreach level,partition top,build/$(level)/place.png build/$(level)/
 
 # TOP GDS
 # The top's final stage merges its GDS with the partition's and the cells'.
-top_gds_RECIPE = @test -f build/top/final.gds || { echo "the top's final stage writes build/top/final.gds"; exit 1; }
+top_gds_RECIPE = @test -f build/top/final.gds || { echo "no build/top/final.gds from the final stage of the top"; exit 1; }
 
 # TOP PICTURE
 # The routed top, drawn from its final DEF.
