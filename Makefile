@@ -251,13 +251,12 @@ top_RESETS := rst_n presetn
 partition_EQUIV_X := dont_care
 top_EQUIV_X := free
 
-# Scan insertion drives the scan outputs and, at the top, each partition's scan
-# input from the top's chain segment. The proof of a layout netlist leaves out
-# the first and connects the second as in the RTL.
+# Scan insertion drives the scan outputs, which the proof of a layout netlist
+# leaves out. Each partition's scan input stays on its top pin, as in the RTL.
 partition_EQUIV_SCAN_OUTPUTS = $(if $(filter %/synth.v,$(partition_EQUIV_NETLIST)),,scan_out)
 top_EQUIV_SCAN_OUTPUTS = $(if $(filter %/synth.v,$(top_EQUIV_NETLIST)),,scan_out)
 partition_EQUIV_SCAN_PINS :=
-top_EQUIV_SCAN_PINS = $(if $(filter %/synth.v,$(top_EQUIV_NETLIST)),,$(foreach bin,0 1 2 3 4 5 6 7,u_part_$(bin).scan_in=scan_in[$(bin)]))
+top_EQUIV_SCAN_PINS :=
 
 define equiv_target
 .PHONY: equiv-$(1)

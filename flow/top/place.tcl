@@ -24,10 +24,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # SCAN CHAINS
-# Chain 8 holds every pclk flop. Chains 0 to 7 each run through a segment of
-# the top's clk flops and then into partition k. The clk flops are cut from
-# west to east into four groups of equal count, one a column, and each group
-# into a lower and an upper half for the two rows. A segment ends in the band
+# Chain 8 holds every pclk flop. Chains 0 to 7 each run from scan_in[k]
+# through partition k, as the RTL connects them, and then through a segment
+# of the top's clk flops to scan_out[k]. The clk flops are cut from west to
+# east into four groups of equal count, one a column, and each group into a
+# lower and an upper half for the two rows. A segment starts in the band
 # nearest to its partition. The flops crowd the east half of the spine, so
 # the western segments reach past their own column.
 source $flow_dir/scan_stitch.tcl
@@ -56,13 +57,13 @@ for {set column 0} {$column < 4} {incr column} {
   dict set segments [expr {$column + 4}] [lmap entry [lrange $group $half end] {lindex $entry 2}]
 }
 for {set bin 0} {$bin < 8} {incr bin} {
-  set partition [$block findInst u_part_$bin]
-  set partition_input [$partition findITerm scan_in]
-  set head [$partition_input getNet]
-  set chain [snake_order [dict get $segments $bin] 10.0 [expr {$bin < 4}]]
-  $partition_input disconnect
-  $partition_input connect [stitch_flops $head $chain]
-  puts "scan chain $bin: [llength $chain] top flops, then u_part_$bin"
+  set partition_output [[$block findInst u_part_$bin] findITerm scan_out]
+  $partition_output disconnect
+  set head [odb::dbNet_create $block u_part_${bin}_scan_out]
+  $partition_output connect $head
+  set chain [snake_order [dict get $segments $bin] 10.0 [expr {$bin >= 4}]]
+  drive_scan_port "scan_out\[$bin\]" [stitch_flops $head $chain] [lindex $chain end]
+  puts "scan chain $bin: u_part_$bin, then [llength $chain] top flops"
 }
 set chain [snake_order $apb_flops 10.0 0]
 drive_scan_port {scan_out[8]} [stitch_flops [[$block findBTerm {scan_in[8]}] getNet] $chain] [lindex $chain end]
