@@ -53,7 +53,11 @@ FORCE:
 partition_SYNTH_SDC := constraints/vsu_partition.func.sdc
 top_SYNTH_SDC := constraints/vsu_top.func.sdc
 partition_SYNTH_WORDS :=
-top_SYNTH_WORDS = blackbox=vsu_partition $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW))
+# The output FIFO's bank select copies and last flag sit at the output pins
+# and load on out_ready. A gate of their own would clock them ahead of the
+# plain tree and take that from the enable path, so they keep a multiplexer.
+top_UNGATED := u_output_fifo.head_bank_q* u_output_fifo.head_last_q
+top_SYNTH_WORDS = blackbox=vsu_partition $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW)) $(foreach name,$(top_UNGATED),ungated=$(name))
 
 define synth_stage
 $(STAMPS)/$(1)-synth.sha: FORCE

@@ -10,11 +10,20 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# CLOCK GATES
+source $flow_dir/top/htree_figures.tcl
+source $flow_dir/clock_gates.tcl
+clone_large_gates 32
+
+# The gates of the top are LVT, like its clock buffers. The enables of the
+# output FIFO's head gates arrive late in the cycle, and the LVT gate's setup
+# time at SS is 16 ps shorter.
+strengthen_gates L
+
 # CLOCK GATE PLACES
 # Synthesis gives each enable one gate, and the output FIFO's entry gates
 # stood at the west end of the 250 um their registers span. Each gate moves
 # to the centre of its registers, which halves the reach of its tree.
-source $flow_dir/top/htree_figures.tcl
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -32,6 +41,7 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
 }
+join_load_regions
 detailed_placement
 
 # H-TREE
@@ -62,6 +72,8 @@ puts "trees on [llength $tree_nets] nets, [llength $gated_nets] behind clock gat
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 30 -max_sink_slew 75 -no_gate_clones
+join_load_regions
+detailed_placement
 estimate_parasitics -placement
 
 # BALANCE TO THE PARTITIONS
@@ -71,31 +83,15 @@ estimate_parasitics -placement
 # arrival matches that of the column's two partitions. Port registers on
 # both sides of a boundary are then clocked together. Buffers, not delay
 # cells, make the chains, so that they scale over the corners as the
-# partitions' own trees do.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
+# partitions' own trees do. The chains are sized on the global routes below.
 set chain_cells {}
-proc delay_to_target {load_pins registers target prefix} {
-  global block chain_cells
-  set arrival [mean [arrivals $registers max]]
-  set box [[$block findInst [lindex [split [lindex $load_pins 0] /] 0]] getBBox]
-  set links 0
-  while {$target - $arrival > 8.0 && $links < 40} {
-    set location [list [expr {[um [$box xMin]] - 0.54 * ($links % 6 + 1)}] [expr {[um [$box yMin]] + 0.27 * ($links / 6)}]]
-    set link [insert_buffer -load_pins [get_pins $load_pins] -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
-      -buffer_name ${prefix}_$links -net_name ${prefix}_$links]
-    lappend chain_cells [get_full_name $link]
-    incr links
-    estimate_parasitics -placement
-    set arrival [mean [arrivals $registers max]]
-  }
-  return [list $links $arrival]
-}
 
-# Registers on a tap, and those behind each clock gate below another tap
-proc balance_taps {register_tap gate_tap target label} {
+# Registers on a tap, and those behind each clock gate below another tap, as
+# groups of load pins, registers, the partition clock pins that set the
+# target, and a label
+proc balance_groups {register_tap gate_tap target_pins label} {
   global block
-  set lines {}
+  set groups {}
   set registers [register_clock_pins $register_tap]
   set loads {}
   foreach iterm [$register_tap getITerms] {
@@ -104,25 +100,44 @@ proc balance_taps {register_tap gate_tap target label} {
     }
   }
   if {[llength $registers]} {
-    set before [mean [arrivals $registers max]]
-    lassign [delay_to_target $loads $registers $target htree_delay_[$register_tap getName]] links after
-    lappend lines [format "%s target %.1f ps: %d registers from %.1f to %.1f ps with %d buffers" \
-      $label $target [llength $registers] $before $after $links]
+    lappend groups [list $loads $registers $target_pins htree_delay_[$register_tap getName] \
+      "$label, [llength $registers] registers"]
   }
+  set members {}
   foreach gate [clock_gates_below $gate_tap] {
     set registers [register_clock_pins [[$gate findITerm GCLK] getNet]]
-    if {![llength $registers]} {
-      continue
+    if {[llength $registers]} {
+      lappend groups [list [list [$gate getName]/CLK] $registers $target_pins htree_delay_[$gate getId] \
+        "$label, [llength $registers] registers behind [$gate getName]"]
+      lappend members $registers
     }
-    set before [mean [arrivals $registers max]]
-    lassign [delay_to_target [list [$gate getName]/CLK] $registers $target htree_delay_[$gate getId]] links after
-    lappend lines [format "%s target %.1f ps: %d registers behind %s from %.1f to %.1f ps with %d buffers" \
-      $label $target [llength $registers] [$gate getName] $before $after $links]
   }
-  return $lines
+  set loads {}
+  foreach iterm [$gate_tap getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $members]} {
+    lappend ::gate_families [list $loads $members $target_pins htree_delay_[$gate_tap getName] "$label, clock gates"]
+  }
+  return $groups
 }
 
-set balance_lines {}
+# A chain of links ahead of the load pins, placed beside the first of them
+proc insert_chain {loads links prefix} {
+  global block chain_cells
+  set box [[$block findInst [lindex [split [lindex $loads 0] /] 0]] getBBox]
+  for {set link 0} {$link < $links} {incr link} {
+    set location [list [expr {[um [$box xMin]] - 0.54 * ($link % 6 + 1)}] [expr {[um [$box yMin]] - 0.27 * ($link / 6 + 1)}]]
+    set cell [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
+      -buffer_name ${prefix}_$link -net_name ${prefix}_$link]
+    lappend chain_cells [get_full_name $cell]
+  }
+}
+
+set balance_groups {}
+set gate_families {}
 for {set column 0} {$column < 4} {incr column} {
   set pins {}
   foreach pin [partition_clock_pins] {
@@ -131,18 +146,11 @@ for {set column 0} {$column < 4} {incr column} {
       lappend pins $pin
     }
   }
-  lappend balance_lines {*}[balance_taps [$block findNet htree_tap_top_$column] [$block findNet htree_tap_gates_$column] \
-    [mean [partition_register_arrivals $pins]] "column $column"]
+  lappend balance_groups {*}[balance_groups [$block findNet htree_tap_top_$column] [$block findNet htree_tap_gates_$column] \
+    $pins "column $column"]
 }
-lappend balance_lines {*}[balance_taps [dict get $south_taps top] [dict get $south_taps gates] \
-  [mean [partition_register_arrivals [partition_clock_pins]]] "south strip"]
-if {[llength $chain_cells]} {
-  set_dont_touch $chain_cells
-}
-detailed_placement
-foreach line $balance_lines {
-  puts $line
-}
+lappend balance_groups {*}[balance_groups [dict get $south_taps top] [dict get $south_taps gates] \
+  [partition_clock_pins] "south strip"]
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the mean arrival at the registers.
@@ -169,9 +177,77 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# BALANCE ON THE GLOBAL ROUTES
+# The placement estimate takes every clock wire as M5. The long trees along
+# the pins run on M6 and M7 and came out about 90 ps faster once routed, so
+# chains sized on that estimate left the port registers behind their gates
+# early, and hold repair then padded their output paths. The chains are
+# sized here instead, a round at a time: each group gets the whole number of
+# links nearest to its shortfall, at about 17 ps a link.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set link_ps 17.0
+
+# The gates below one tap first share a chain for the delay that all of them
+# lack, one link short of it, so that each gate's own chain stays short.
+global_route -start_incremental
+foreach family $gate_families {
+  lassign $family loads members target_pins prefix label
+  set target [mean [partition_register_arrivals $target_pins]]
+  set shortfall [tcl::mathfunc::min {*}[lmap registers $members {expr {$target - [mean [arrivals $registers max]]}}]]
+  set links [expr {min(40, int($shortfall / $link_ps) - 1)}]
+  if {$links > 0} {
+    insert_chain $loads $links ${prefix}_shared
+  }
+  puts [format "%s: %d gates, %.1f ps short at least, %d shared buffers" $label [llength $members] $shortfall [expr {max($links, 0)}]]
+}
+join_load_regions
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  set added 0
+  set balance_lines {}
+  foreach group $balance_groups {
+    lassign $group loads registers target_pins prefix label
+    set target [mean [partition_register_arrivals $target_pins]]
+    set arrival [mean [arrivals $registers max]]
+    set links [expr {min(40, int(round(($target - $arrival) / $link_ps)))}]
+    if {$links > 0} {
+      insert_chain $loads $links ${prefix}_r$round
+    }
+    incr added [expr {max($links, 0)}]
+    lappend balance_lines [format "round %d: %s at %.1f ps against %.1f, %d buffers added" $round $label $arrival $target [expr {max($links, 0)}]]
+  }
+  join_load_regions
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  foreach line $balance_lines {
+    puts $line
+  }
+  puts "round $round: $added buffers added"
+  if {$added == 0} {
+    break
+  }
+}
+foreach group $balance_groups {
+  lassign $group loads registers target_pins prefix label
+  puts [format "on global routes: %s at %.1f ps against %.1f" $label [mean [arrivals $registers max]] \
+    [mean [partition_register_arrivals $target_pins]]]
+}
+set_dont_touch $chain_cells
+read_constraints
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 2
+join_load_regions
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

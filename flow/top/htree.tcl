@@ -233,10 +233,26 @@ foreach kind {top gates} offset {-2.16 2.16} {
   dict set south_taps $kind $net
 }
 
-# The other sinks go to the taps of their nearest column.
+# The other sinks go to the taps of their nearest column. A clock gate goes
+# where most of its registers are, since its tree reaches them from there.
 foreach iterm $top_sinks {
   lassign [box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
   set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "top"}]
+  if {$kind eq "gates"} {
+    set registers [register_clock_pins [[[$iterm getInst] findITerm GCLK] getNet]]
+    set below 0
+    set xs {}
+    foreach pin $registers {
+      lassign [box_um [[$block findInst [lindex [split $pin /] 0]] getBBox]] rx0 ry0 rx1 ry1
+      incr below [expr {$ry1 < $south_y}]
+      lappend xs [expr {($rx0 + $rx1) / 2}]
+    }
+    if {[llength $registers]} {
+      set y1 [expr {2 * $below > [llength $registers] ? -1.0 : 1e9}]
+      set x0 [mean $xs]
+      set x1 $x0
+    }
+  }
   if {$y1 < $south_y} {
     $iterm connect [dict get $south_taps $kind]
   } else {
