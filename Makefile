@@ -216,6 +216,19 @@ own-checks:
 	done; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
+# DROP ESTIMATE
+# The top's static drop on its floorplan, with each partition drawing the
+# power of its own sign-off run, for judging a grid before layout. Sign-off's
+# IR check is the measure; this estimate read 2.5% where it read 6.6%.
+PARTITION_POWER_W ?= 0.0788
+.PHONY: ir-estimate-top
+ir-estimate-top: $(BUILD)/top/floorplan.odb
+	@mkdir -p $(BUILD)/top/reports
+	BUILD_DIR=$(BUILD)/top THREADS=$(LAYOUT_THREADS) INPUT=$(BUILD)/top/floorplan.odb OUT=$(BUILD)/top/reports/ir_estimate.txt \
+	  PARTITION_POWER_W=$(PARTITION_POWER_W) TOP_POWER_W=0 BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" \
+	  $(LAYOUT) -log $(BUILD)/top/ir_estimate.log flow/top/ir_estimate.tcl > /dev/null
+	@cat $(BUILD)/top/reports/ir_estimate.txt
+
 # EARLY CHECKS
 # Constraints and taps on the placed database where there is one, else on the netlist.
 partition_EARLY_DEF ?= $(BUILD)/partition/place.def

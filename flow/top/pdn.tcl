@@ -10,8 +10,8 @@ set_voltage_domain -power VDD -ground VSS
 # the clock trunk runs, and across the spine at each column centre, where the
 # clock drops to the partitions' pins. On M6: along the middle of the spine,
 # where the clock runs to the column taps. The M7 straps stay over the lower
-# row, where the wide buses run north between them: they take about 5% of the
-# tracks there, and without them each lower partition drew its supply along
+# row, where the wide buses run north between them: they take about 10% of
+# the tracks there. Without them each lower partition drew its supply along
 # M6 from the channels, which put the static drop at 54% with the partitions'
 # own power counted.
 set m6 [[$db getTech] findLayer M6]
@@ -40,20 +40,23 @@ lappend corridors [blockage $m7 0 0 $die_width 2.16]
 # UNIT GRID
 # M1 rails and M2 followpins for the spine's cells, joined to M6 through M5
 # straps. M6 straps also cross every partition's M5 supply pins. M7 straps sit
-# at a tenth of the column pitch, so that a pair falls in the middle of every
-# channel. M8 and M9 carry power alone, with the supply pins on M9.
+# at a twentieth of the column pitch, so that a pair falls in the middle of
+# every channel. The partitions draw their supply along the M6 straps between
+# two M7 straps, and at a tenth of the column pitch that run alone gave most
+# of the drop. M8 and M9 carry power alone, as densely as their spacing rule
+# allows, with the supply pins on M9.
 set strap_pair [expr {2 * 0.544 + 0.096}]
 define_pdn_grid -name unit -pins M9
 add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.096 -pitch [expr {$column_pitch / 10}] \
+add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.096 -pitch [expr {$column_pitch / 20}] \
   -offset [expr {($channel - $strap_pair) / 2}]
 # Straps 1 um wide or more that run side by side for 1.8 um or more need
 # 1.0 um between them on M8 and M9 (the technology LEF's spacing table).
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid unit -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid unit -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 8.0
 add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}
