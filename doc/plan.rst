@@ -219,6 +219,8 @@ Top power grid
 
 The top's grid uses M6 to M9, with M8 and M9 for power only, and is fed over its M9 straps. M6 straps cross the partitions and drop onto their M5 supply pins. The buses and the clock use M6 and M7, so the straps on those layers leave the bus corridors and the H-tree free. The spine's cells take their rails from M1 and M2 stitched to M6.
 
+A partition draws its supply along the M6 straps between two M7 straps, so the M7 pitch sets most of the top's drop. The M7 pairs stand every twentieth of the column pitch (about 11 um) and take about 10% of the M7 tracks over the lower row. M8 straps are 2.0 um wide every 10.8 um and M9 straps 2.0 um every 21.6 um, as dense as their spacing rule allows (commit c871334, runs/top_grid_ir.rst).
+
 Clocks
 ======
 
@@ -253,6 +255,8 @@ The main clock uses an H-tree from the ``clk`` pin to a tap at each partition's 
 * M7 drops about 21 um from each column node to the clock pins of the two partitions at the spine edges.
 
 Every branch has the same length, layers and buffers, about 476 um from the pin to a tap on the as-built outline. The routed tree of commit 52515c9 has five buffers from the pin to each tap, with taps 11.4 ps apart and the unit at 553 ps of insertion at SS (runs/first_gds.rst). The top's own flip-flops hang off the column nodes through trees built to the partitions' insertion delay, so that port registers on both sides of a partition boundary see nearly the same clock.
+
+A clock gate is clocked ahead of its registers by the depth of the tree below it, and its enable path loses that much. At both levels a gate ahead of more than 64 registers is therefore split into clones of at most 32, each at the centre of its registers, and every gate gets a cell sized for its load. At the top the chains of buffers that delay each gate's registers to the partitions' insertion are sized on global routes, because the placement estimate made the long trees along the pins about 90 ps slower than their routes (runs/top_clock_gates.rst).
 
 .. list-table:: Clock budget (estimates until the first clock-tree run)
    :header-rows: 1
