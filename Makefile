@@ -49,7 +49,7 @@ FORCE:
 
 # SYNTHESIS
 # The partition is built whole. The top is built with the partition as a black
-# box, read from the partition's timing view once one has been written.
+# box, read from the partition's slow timing view.
 partition_SYNTH_SDC := constraints/vsu_partition.func.sdc
 top_SYNTH_SDC := constraints/vsu_top.func.sdc
 partition_SYNTH_WORDS :=
@@ -57,11 +57,11 @@ partition_SYNTH_WORDS :=
 # and load on out_ready. A gate of their own would clock them ahead of the
 # plain tree and take that from the enable path, so they keep a multiplexer.
 top_UNGATED := u_output_fifo.head_bank_q* u_output_fifo.head_last_q
-top_SYNTH_WORDS = blackbox=vsu_partition $(if $(wildcard $(partition_VIEW_SLOW)),lib=$(partition_VIEW_SLOW)) $(foreach name,$(top_UNGATED),ungated=$(name))
+top_SYNTH_WORDS = blackbox=vsu_partition lib=$(partition_VIEW_SLOW) $(foreach name,$(top_UNGATED),ungated=$(name))
 
 define synth_stage
 $(STAMPS)/$(1)-synth.sha: FORCE
-	$$(call stamp_recipe,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$(if $$(filter top,$(1)),$$(wildcard $$(partition_VIEW_SLOW))),$$(SYNTH) top=$$($(1)_DESIGN) $$($(1)_SYNTH_WORDS) $$($(1)_SYNTH_SDC))
+	$$(call stamp_recipe,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$(if $$(filter top,$(1)),$$(partition_VIEW_SLOW)),$$(SYNTH) top=$$($(1)_DESIGN) $$($(1)_SYNTH_WORDS) $$($(1)_SYNTH_SDC))
 
 $(BUILD)/$(1)/synth.v: $(STAMPS)/$(1)-synth.sha
 	@mkdir -p $$(@D)
@@ -74,6 +74,10 @@ $(BUILD)/$(1)/synth.v: $(STAMPS)/$(1)-synth.sha
 synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
+
+# The top is synthesized against the partition's slow view, so a build from a
+# clean checkout writes the view first.
+$(STAMPS)/top-synth.sha: | $(partition_VIEW_SLOW)
 
 # LAYOUT STAGES
 # Hooks for flow/layout.mk, for each LEVEL and STAGE:
