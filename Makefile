@@ -75,10 +75,6 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 
-# The top is synthesized against the partition's slow view, so a build from a
-# clean checkout writes the view first.
-$(STAMPS)/top-synth.sha: | $(partition_VIEW_SLOW)
-
 # LAYOUT STAGES
 # Hooks for flow/layout.mk, for each LEVEL and STAGE:
 #   LEVEL_STAGE_SCRIPT  the layout script (default flow/LEVEL/STAGE.tcl)
@@ -91,6 +87,11 @@ partition_VIEW_SLOW ?= $(BUILD)/partition/views/vsu_partition_slow.lib
 partition_VIEWS ?= $(BUILD)/partition/views/vsu_partition.lef $(foreach corner,slow typical fast,$(BUILD)/partition/views/vsu_partition_$(corner).lib)
 partition_BLOCK_ENV :=
 top_BLOCK_ENV = BLOCK_LEFS="$(filter %.lef,$(partition_VIEWS))" BLOCK_LIBS="$(partition_VIEW_SLOW)"
+
+# The top is synthesized against the partition's slow view, so a build from a
+# clean checkout writes the view first. This line must follow the view's name,
+# because make expands a prerequisite as it reads the rule.
+$(STAMPS)/top-synth.sha: | $(partition_VIEW_SLOW)
 
 define layout_stage
 $(1)_$(2)_SCRIPT ?= flow/$(1)/$(2).tcl
