@@ -280,10 +280,17 @@ top_EQUIV_SCAN_OUTPUTS = $(if $(filter %/synth.v,$(top_EQUIV_NETLIST)),,scan_out
 partition_EQUIV_SCAN_PINS :=
 top_EQUIV_SCAN_PINS :=
 
+# A layout netlist is proved against the level's synthesized netlist, which is
+# proved against the RTL, because the clock gates' clones leave the search
+# against the RTL without an answer.
+equiv_via = $(if $(filter %/synth.v,$($(1)_EQUIV_NETLIST)),,$(BUILD)/$(1)/synth.v)
+partition_EQUIV_VIA = $(call equiv_via,partition)
+top_EQUIV_VIA = $(call equiv_via,top)
+
 define equiv_target
 .PHONY: equiv-$(1)
 equiv-$(1): $$($(1)_EQUIV_NETLIST)
-	$$(call equiv_recipe,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_EQUIV_NETLIST),$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,$$($(1)_CLOCKS),$$($(1)_BOXES),$$($(1)_RESETS),$$($(1)_EQUIV_X),$$($(1)_EQUIV_SCAN_OUTPUTS),$$($(1)_EQUIV_SCAN_PINS))
+	$$(call equiv_recipe,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_EQUIV_NETLIST),$(BUILD)/$(1)/synth/hints,$(BUILD)/$(1)/equiv,$$($(1)_CLOCKS),$$($(1)_BOXES),$$($(1)_RESETS),$$($(1)_EQUIV_X),$$($(1)_EQUIV_SCAN_OUTPUTS),$$($(1)_EQUIV_SCAN_PINS),$$($(1)_EQUIV_VIA))
 
 $(if $(filter %/synth.v,$($(1)_EQUIV_NETLIST)),,$($(1)_EQUIV_NETLIST): $($(1)_$(call equiv_last_stage,$(1))_OUTPUT)
 	@test -f $$@ || { echo "the $(call equiv_last_stage,$(1)) stage wrote no $$@"; exit 1; })
