@@ -6,7 +6,7 @@ Karisimbi-VSU is the binned vertex-sharing unit of a tile-based GPU. It removes 
 
 The unit is built in ASAP7 at 1.35 GHz (741 ps) as eight hardened copies of one partition and a top level that holds them. At synthesis it came to 348,692 cells against the planned 330,000, and it holds 64 SRAM macros (runs/probe_lanes.rst). What is seen at the ports and registers is specified in the interface specification. The faults found in review of this plan, and their fixes, are listed in the design review.
 
-The plan was written with estimates from the planned size. Synthesis, the first placement of both levels and the testbench have since replaced many of them, and a figure that a run has measured names the run. The rest are still estimates and are marked so. The clock tree, detailed routing and IR drop have not run, and the sign-off command has not run in full.
+The plan was written with estimates from the planned size. Synthesis, the first placement of both levels and the testbench have since replaced many of them, and a figure that a run has measured names the run. The rest are still estimates and are marked so. Both levels now run to GDS through the clock trees, routing and ECO stages, and the sign-off command runs in full on both. The README gives the current figures and the run that made each.
 
 Levels and names
 ================
@@ -170,7 +170,7 @@ In R0 the spine edge is north. The floorplan follows the data flow from the pins
 * The probe, arbitration, compare and allocation logic fills the region above the banks toward the spine edge, placed at a target density of 0.60.
 * Macros keep a halo of 1.08 um in x and 0.54 um in y.
 
-The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows, M4 horizontal straps and M5 vertical straps over the whole partition, and the M5 straps are the supply pins. Macro supply pins are reached from the M4 and M5 straps. Strap width and pitch are to be set from the IR-drop run, which has not run.
+The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows and M5 vertical straps 0.12 um wide every 5.4 um over the whole partition, and the M5 straps are the supply pins. The macros' M4 supply bars are joined to the M5 straps that cross them. Sign-off read a static drop of 1.09% at the partition's M5 pins, within its 1.5% share (build of commit a7bf96c).
 
 Top outline
 -----------
@@ -513,4 +513,4 @@ Own checks
 
 Beside the sign-off command, the project runs its own scripts for flat timing across both levels (func and shift, SS and FF, extracted parasitics), H-tree tap spread, insertion delay and skew, hold-buffer area, SLVT share, utilization and channel width, pin sides and macro orientation, latency, scan shift through every chain, and a four-state simulation showing that no control output is unknown after reset.
 
-The latency check (``tests/latency/run.sh``) has run and passes, with a worst case of 12 cycles at the limit of 12. The floorplan check passed at both levels on the databases of the placement trial (runs/placement_congestion.rst). The other checks have not run, and the sign-off command has not run in full. Each target that is not met stands in the pending list with its figure.
+``make signoff`` runs all of them after the sign-off command. The latency check passes with a worst case of 12 cycles at the limit of 12. Each target that is not met stands in the pending list with its figure, and the README lists them.

@@ -305,5 +305,32 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 66
      - 0
      - 235,751 die
+   * - Clock gates split and sized, delay chains sized on global routes, denser top grid; release build of commit a7bf96c, whose slack figures equal those of the build of commit e359db2 (``top_clock_gates.rst``, ``signoff_excerpts.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +8.9 (SS), +6.2 in sign-off; global routes at placement -38.0
+     - 0
+     - +11.1 (FF)
+     - 925
+     - 0
+     - 21,118 die
+   * - The same build
+     - top
+     - GDS, after ECO, extracted
+     - -71.1 (SS); global routes at placement -20.7; flat -108.8
+     - -1,365
+     - -1.7 (FF); flat shift +6.5 (FF)
+     - 120
+     - 0
+     - 235,751 die
+   * - Hold buffers taken off paths that fail setup in the top's ECO stage, on a copy of that build, not kept (``top_eco_hold_buffers.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -71.3 (SS)
+     - -1,305
+     - -19.5 (FF)
+     - 120
+     - 0
+     - 235,751 die
 
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit 7309022.
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit a7bf96c.
