@@ -40,6 +40,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# SCAN PORT BUDGETS IN FUNC
+# The constraints give the chain ports their shift budget in both modes, since
+# the pins and wires are the same, and set their paths false in func. Chains 0
+# to 7 now enter each partition's scan_in pin straight from scan_in[k], and
+# sign-off then asks for the func budget of those ports too.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -69,11 +69,16 @@ set_input_delay {*}[at_mean_arrival clk] -min -70 $scan_inputs
 repair_timing -hold -hold_margin 5
 read_mode $::env(SDC_FUNC) routed
 
-# SCAN ENABLE TREE
+# SCAN ENABLE TREE AND GATE ENABLES
 # The tree was buffered at placement, and its longest branches broke the slew
-# limit once routed. Every other signal net is held by dont_touch while the
-# slew is repaired, since a repair of all nets also buffered the bus wires and
-# cost 74 ps of setup.
+# limit once routed. The clone gates of the tree stage share their original's
+# enable net, which no repair had seen since, and the output FIFO's entry
+# enables reached nine clones along the pins at a 600 ps slew. Enable nets
+# over 80% of the 320 ps limit are repaired with the tree; a repair of every
+# enable net also buffered the output FIFO head gate's, on out_ready's path,
+# and cost 180 ps of setup. Every other signal net is held by dont_touch while
+# these are repaired, since a repair of all nets also buffered the bus wires
+# and cost 74 ps of setup.
 set block [ord::get_db_block]
 set scan_nets {}
 set frontier [list [[$block findBTerm scan_en] getNet]]
@@ -91,6 +96,17 @@ while {[llength $frontier]} {
     }
   }
 }
+set slow_enables 0
+foreach pin [get_pins -hierarchical */ENA] {
+  if {[get_property $pin slew_max] > 256} {
+    set net [[[$block findInst [get_full_name [get_property $pin instance]]] findITerm ENA] getNet]
+    if {$net ni $scan_nets} {
+      lappend scan_nets $net
+      incr slow_enables
+    }
+  }
+}
+puts "gate enables over 256 ps of slew: $slow_enables nets"
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $scan_nets} {
@@ -98,7 +114,7 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-puts "scan-enable tree: [llength $scan_nets] nets, [llength $held] others held"
+puts "scan-enable tree and gate enables: [llength $scan_nets] nets, [llength $held] others held"
 repair_design
 foreach net $held {
   $net setDoNotTouch 0
