@@ -410,7 +410,7 @@ Registers
 
 The port is APB3, so it has no ``pprot`` or ``pstrb``. The slave lives in the ``pclk`` domain. The registers and counters live in the ``clk`` domain with the logic they control. An access is passed to the ``clk`` side by a four-phase request and acknowledge handshake, and ``pready`` stays low until the ``clk`` side has done it.
 
-Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` rises within 10 ``pclk`` cycles of the first cycle of the access phase. The bound includes the return to idle of the handshake before it and up to three ``clk`` cycles that the ``clk`` side waits for a counter carry (see below). It also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below, and ``prdata`` is zero whenever ``pslverr`` is high. Unmapped addresses read 0 and ignore writes, without error. Address bits 1:0 are ignored. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
+Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` rises within 10 ``pclk`` cycles of the first cycle of the access phase. The bound includes the return to idle of the handshake before it and up to three ``clk`` cycles that the ``clk`` side waits for a counter carry (see below). It also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below, and ``prdata`` is zero whenever ``pslverr`` is high. Between accesses ``prdata`` holds the read data of the last access to complete (zero after a write), and ``presetn`` sets it to zero. A read ignores ``pwdata``. Unmapped addresses read 0 and ignore writes, without error. Address bits 1:0 are ignored. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
 
 .. list-table:: Register map
    :header-rows: 1
