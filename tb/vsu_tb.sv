@@ -302,10 +302,11 @@ module vsu_tb;
     endcase
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data,
+                          input logic [31:0] write_data = 32'h0);
     bit error;
     bit cut;
-    apb_access(0, address, 32'h0, read_data, error, cut);
+    apb_access(0, address, write_data, read_data, error, cut);
     if (error || cut)
       fail($sformatf("APB read of %h: pslverr %0d, cut %0d", address, error, cut));
   endtask
@@ -696,6 +697,14 @@ module vsu_tb;
     check_counters();
     apb_write(ADDR_TRIANGLES_IN, 32'h1234_5678);
     apb_write(ADDR_BATCHES_OUT, 32'h1234_5678);
+    check_counters();
+
+    // Reads with pwdata driven high must change nothing
+    for (logic [11:0] a = ADDR_ID; a <= ADDR_SPLIT_Y; a += 4)
+      apb_read(a, value, 32'hFFFF_FFFF);
+    for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
+      apb_read(a, value, 32'hFFFF_FFFF);
+    check_splits();
     check_counters();
     apb_write(ADDR_CTRL, 1);
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
@@ -1706,6 +1715,12 @@ module vsu_tb;
     random_traffic(1500, 1);
     wait_cycles(800);
 
+    // prdata keeps the last read until presetn
+    apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
+    repeat (3) @(posedge pclk);
+    if (prdata[31:8] !== 24'h5653_01)
+      fail($sformatf("prdata %h between accesses, the ID read before it expected", prdata));
+
     fork
       apb_access(0, ADDR_SPLIT_X1, 32'h0, read_data, error, cut);
       begin
@@ -1723,9 +1738,16 @@ module vsu_tb;
       @(posedge pclk);
       if (pready)
         fail("pready high while presetn is low");
+      if (prdata !== 32'h0)
+        fail($sformatf("prdata %h while presetn is low", prdata));
     end
     #2.7;
     presetn = 1'b1;
+    repeat (2) begin
+      @(posedge pclk);
+      if (prdata !== 32'h0)
+        fail($sformatf("prdata %h after presetn with no access since", prdata));
+    end
     apb_access(0, ADDR_SPLIT_X0, 32'h0, read_data, error, cut);
     if (error || cut || read_data[15:0] != 16'd1000)
       fail($sformatf("first access after presetn: pslverr %0d SPLIT_X0 %h, 1000 expected", error, read_data));
