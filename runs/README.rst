@@ -332,5 +332,14 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 120
      - 0
      - 235,751 die
+   * - Clock-gate enables repaired in the top's ECO stage, commit f82a49f (``top_eco_gate_enables.rst``, ``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -71.8 (SS); -127.2 in sign-off; flat -107.6
+     - -1,450
+     - -2.0 (FF); flat shift +7.2 (FF)
+     - 120
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit a7bf96c.

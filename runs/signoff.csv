@@ -16,3 +16,4 @@ vsu_partition,setup_slack_ns,-0.004258
 vsu_partition,synth_cells,42078
 vsu_partition,timed_endpoints,43822
 vsu_partition,wire_length_um,647725
+vsu_top,synth_cells,20119
