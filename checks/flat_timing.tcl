@@ -91,6 +91,13 @@ if {[llength [get_clocks -quiet $clock_name]] != 1} {
 }
 set period [get_property [get_clocks $clock_name] period]
 
+# The SDC took its port reference on the parasitics above. They are read again,
+# since the output loads that it sets would otherwise be timed wrongly.
+read_spef $::env(TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(BLOCK_SPEF)
+}
+
 # SLACK
 set figures [open $out/figures.txt w]
 puts $figures [format "flat_unannotated_%s_%s_nets %d" $mode $corner $unannotated]

@@ -29,6 +29,26 @@ proc read_constraints {} {
   set_wire_values
 }
 
+# CONSTRAINTS ON THE WIRES
+# The SDC takes its port reference, the register clocked nearest the mean
+# arrival, from the parasitics loaded when it is read. Read on none, it took a
+# register 90 ps early at the top, so that its own stages repaired the ports
+# against another reference than sign-off's. The SDC is read on the wires that
+# the stage times with, and these are loaded again after it, because a load
+# set after the parasitics is timed wrongly.
+proc read_constraints_on {args} {
+  {*}$args
+  read_constraints
+  {*}$args
+}
+
+# One extraction serves both corners, and each corner reads it for itself.
+proc read_spef_corners {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # STAGE FIGURES
 proc worst_slack {corner side} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]

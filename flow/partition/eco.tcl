@@ -12,16 +12,12 @@ file delete -force $summary_file
 
 # EXTRACTED TIMING
 # The kit has one set of extraction rules, so one extraction serves both
-# corners, and each corner reads it for itself. The SDC is read again before
-# the SPEF, since a load set after the parasitics is timed wrongly.
+# corners, and each corner reads it for itself. The SDC is read again on it.
 proc extract_and_time {name} {
   global reports
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/eco_$name.spef
-  read_constraints
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_$name.spef
-  }
+  read_constraints_on read_spef_corners $::env(BUILD_DIR)/eco_$name.spef
   foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
       -fields {slew cap input_pins} > $reports/eco_${name}_setup_$corner.rpt

@@ -66,9 +66,7 @@ foreach name [list ${stem}_typical.spef ${stem}_fast.spef $stem.spef] {
   file delete -force $name
   file link -hard $name ${stem}_slow.spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner ${stem}_$corner.spef
-}
+read_constraints_on read_spef_corners ${stem}_slow.spef
 puts "extraction: [expr {[clock seconds] - $start_time}] s"
 
 foreach corner {slow fast} {

@@ -9,16 +9,16 @@ set summary_file $reports/eco_summary.txt
 file delete -force $summary_file
 
 # EXTRACTED WIRES
-# One extraction serves both corners, as in the final stage. The constraints
-# are read before the parasitics, since a load set after them is timed wrongly.
+# One extraction serves both corners, as in the final stage. A mode's SDC is
+# read on the extraction, which is read again after it.
 proc read_mode {sdc name} {
+  set spef $::env(BUILD_DIR)/eco_$name.spef
+  read_spef_corners $spef
   set ::scan_enable_free 1
   read_sdc $sdc
   set_false_path -from [get_ports scan_en]
   set_wire_values
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_$name.spef
-  }
+  read_spef_corners $spef
 }
 
 proc extract {name} {

@@ -65,9 +65,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow typical fast} {
   write_spef ${stem}_$corner.spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner ${stem}_$corner.spef
-}
+read_constraints_on read_spef_corners ${stem}_slow.spef
 puts "extraction: [expr {[clock seconds] - $start_time}] s"
 
 foreach corner {slow fast} {

@@ -57,7 +57,7 @@ if {$short_edges > 0 || ![string match "*design will route*" $routability_output
 }
 
 # TIMING ON THE GLOBAL ROUTES
-estimate_parasitics -global_routing
+read_constraints_on estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
