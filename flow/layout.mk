@@ -10,7 +10,6 @@ partition_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tc
 partition_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl
 partition_route_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_eco_INPUTS = flow/setup.tcl flow/corners.tcl
-top_eco_INPUTS = flow/setup.tcl flow/corners.tcl
 partition_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/gds_merge.py
 
 top_PIN_FILES = flow/pins/vsu_top.in.txt flow/pins/vsu_top.out.txt
@@ -24,6 +23,8 @@ top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl flow/top/h
 top_cts_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
 top_route_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
 top_route_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
+top_eco_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
+top_eco_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
 top_final_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl flow/gds_merge.py \
   $(top_PARTITION_SUMMARY) build/partition/final.gds
 top_final_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY) PARTITION_GDS=build/partition/final.gds

@@ -11,14 +11,18 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # CLOCK GATES
+# The top's gates are cloned down to 16 registers. A clone of 32 along the
+# output pins spread over 94 um, and its own tree took 190 ps, by which the
+# gate's clock came before the port reference and out_ready's enable path
+# lost as much.
 source $flow_dir/top/htree_figures.tcl
 source $flow_dir/clock_gates.tcl
-clone_large_gates 32
+clone_large_gates 16
 
-# The gates of the top are LVT, like its clock buffers. The enables of the
-# output FIFO's head gates arrive late in the cycle, and the LVT gate's setup
-# time at SS is 16 ps shorter.
-strengthen_gates L
+# The gates of the top are SLVT. The enables of the output FIFO's head gates
+# and of the issue gates arrive late in the cycle, and the gate's setup time
+# at SS is 16 ps shorter in LVT than in RVT and 7 ps shorter again in SLVT.
+strengthen_gates SL
 
 # CLOCK GATE PLACES
 # Synthesis gives each enable one gate, and the output FIFO's entry gates

@@ -53,6 +53,92 @@ note_figures routed_func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set_global_routing_layer_adjustment * 0.25
 global_route -start_incremental
+
+# CLOCK BALANCE ON THE EXTRACTED TREE
+# The tree stage balances the top's registers to the partitions on global
+# routes. Routed and extracted, the trees along the pins came out up to 90 ps
+# faster than that estimate, so the port registers were clocked early, out_ready
+# lost as much on its way into the head gates' enables, and the port skew
+# broke its limit. Each clock gate, and the registers on each tap, get more
+# links ahead of them here until their mean arrival meets the partitions'
+# again. The links are the tree stage's buffers, at about 18 ps each.
+# A gate whose enable still misses setup once balanced gets one link more,
+# where its registers' own paths leave room for it. One link keeps port
+# registers well inside the port skew limit.
+source $flow_dir/top/htree_figures.tcl
+source $flow_dir/clock_gates.tcl
+set block [ord::get_db_block]
+set link_ps 18.0
+set balance_groups {}
+set enable_slack {}
+set launch_slack {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [register_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers]} {
+      lappend balance_groups [list [list [$inst getName]/CLK] $registers htree_delay_eco_[$inst getId]]
+      dict set enable_slack [$inst getName] [get_property [get_pins [$inst getName]/ENA] slack_max]
+      set worst 1e9
+      foreach pin [get_pins -quiet [lmap register $registers {string map {/CLK /QN} $register}]] {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+      dict set launch_slack [$inst getName] $worst
+    }
+  }
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set target [mean [partition_register_arrivals [partition_clock_pins]]]
+foreach net [$block getNets] {
+  if {![regexp {^htree_tap_(top_[0-9]|south_top)$} [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set registers [register_clock_pins $net]
+  if {[llength $registers]} {
+    lappend balance_groups [list $loads $registers htree_delay_eco_[$net getName]]
+  }
+}
+set added 0
+set skewed 0
+set balance_cells {}
+foreach group $balance_groups {
+  lassign $group loads registers prefix
+  set links [expr {min(12, int(round(($target - [mean [arrivals $registers max]]) / $link_ps)))}]
+  set gate [lindex [split [lindex $loads 0] /] 0]
+  if {[dict exists $enable_slack $gate]} {
+    set moved [expr {max($links, 0) * $link_ps}]
+    if {[dict get $enable_slack $gate] + $moved < 0 && [dict get $launch_slack $gate] - $moved - $link_ps > 0} {
+      incr links
+      incr skewed
+    }
+  }
+  set box [[$block findInst [lindex [split [lindex $loads 0] /] 0]] getBBox]
+  # The tree stage's links are dont_touch, and a buffer goes ahead of them only while they are free.
+  set held [lmap pin $loads {expr {[[$block findInst [lindex [split $pin /] 0]] isDoNotTouch] ? [lindex [split $pin /] 0] : [continue]}}]
+  if {[llength $held]} {
+    unset_dont_touch [get_cells $held]
+  }
+  for {set link 0} {$link < $links} {incr link} {
+    set location [list [expr {[um [$box xMin]] - 0.54 * ($link % 6 + 1)}] [expr {[um [$box yMin]] - 0.27 * ($link / 6 + 1)}]]
+    lappend balance_cells [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location $location -buffer_name ${prefix}_$link -net_name ${prefix}_$link]]
+  }
+  if {[llength $held]} {
+    set_dont_touch [get_cells $held]
+  }
+  incr added [expr {max($links, 0)}]
+}
+join_load_regions
+set_dont_touch $balance_cells
+puts [format "clock balance: %d groups against %.1f ps, %d links added, %d gates a link later for their enables" \
+  [llength $balance_groups] $target $added $skewed]
+
 read_mode $::env(SDC_SHIFT) routed
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 foreach port $scan_inputs {
