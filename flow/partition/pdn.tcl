@@ -20,6 +20,39 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram_256x64 fakeram7_64x256} -halo {1.08 0.54}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# PIN EDGES
+# The macros' LEFs draw their M4 supply bars 24 nm from their M4 signal pins,
+# and the macros ship no layout. A supply via within 80 nm of a macro's pin
+# edge stood 37 nm from the router's wire ends on the pins (M4.S.2 at the
+# top, on a macro whose edge met a strap). V4 blockages over the pin edges
+# keep the vias out while the grid is built.
+set block [ord::get_db_block]
+set pin_edge_depth [expr {round(0.08 * [$block getDefUnits])}]
+set pin_edge_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_x [lindex [$iterm getAvgXY] 1]
+    }
+  }
+  if {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x] < ([$box xMin] + [$box xMax]) / 2} {
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMin] + $pin_edge_depth}]
+  } else {
+    set x0 [expr {[$box xMax] - $pin_edge_depth}]
+    set x1 [$box xMax]
+  }
+  lappend pin_edge_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] $x0 [$box yMin] $x1 [$box yMax]]
+}
+
 pdngen
+foreach blockage $pin_edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
