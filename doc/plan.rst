@@ -256,7 +256,7 @@ The main clock uses an H-tree from the ``clk`` pin to a tap at each partition's 
 
 Every branch has the same length, layers and buffers, about 476 um from the pin to a tap on the as-built outline. The routed tree of commit 52515c9 has five buffers from the pin to each tap, with taps 11.4 ps apart and the unit at 553 ps of insertion at SS (runs/first_gds.rst). The top's own flip-flops hang off the column nodes through trees built to the partitions' insertion delay, so that port registers on both sides of a partition boundary see nearly the same clock.
 
-A clock gate is clocked ahead of its registers by the depth of the tree below it, and its enable path loses that much. At both levels a gate ahead of more than 64 registers is therefore split into clones of at most 32, each at the centre of its registers, and every gate gets a cell sized for its load. At the top the chains of buffers that delay each gate's registers to the partitions' insertion are sized on global routes, because the placement estimate made the long trees along the pins about 90 ps slower than their routes (runs/top_clock_gates.rst).
+A clock gate is clocked ahead of its registers by the depth of the tree below it, and its enable path loses that much. In the partition a gate ahead of more than 64 registers is therefore split into clones of at most 32, and at the top a gate ahead of more than 32 into clones of at most 16, each at the centre of its registers. Every gate gets a cell sized for its load, and the top's gates are SLVT for their shorter enable setup. At the top the chains of buffers that delay each gate's registers to the partitions' insertion are sized on global routes, because the placement estimate made the long trees along the pins about 90 ps slower than their routes (runs/top_clock_gates.rst). Routed and extracted, the same trees came out up to 90 ps faster than the global-route estimate, so the ECO stage sizes the chains once more on the extraction, and gives a gate whose enable still misses setup one buffer more where its registers have room (runs/top_clock_balance.rst).
 
 .. list-table:: Clock budget (estimates until the first clock-tree run)
    :header-rows: 1

@@ -341,5 +341,50 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 120
      - 0
      - 235,751 die
+   * - SDC read on the wires after the clock tree, commit 2aba943 (``top_clock_balance.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +16.2 (SS); routed before ECO +11.4 (-17.2 before); global routes at placement -38.0
+     - 0
+     - +11.1 (FF)
+     - 925
+     - 0
+     - 21,118 die
+   * - The same, top gates cloned down to 16 registers (run 1 of ``top_clock_balance.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -72.0 (SS), on the reference that sign-off uses
+     - -2,681
+     - +5.3 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Clock balanced again on the extraction in the ECO stage (run 2)
+     - top
+     - GDS, after ECO, extracted
+     - -17.3 (SS)
+     - -350
+     - +12.0 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Buffer at every triangle input that meets logic, at placement, not kept (run 3)
+     - top
+     - ECO stage
+     - -65.7 (SS); global routes at placement -80.3
+     - not read
+     - +11.5 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - SLVT gates and one buffer more for late enables, commit 1548e96 (run 4); the grid's vias kept off the macros' pin edges, commit ddf780e, leaves every figure unchanged
+     - top
+     - GDS, after ECO, extracted
+     - -19.7 (SS); global routes at placement -61.0; flat -38.4
+     - -412
+     - +11.4 (FF); flat shift +11.1 (FF)
+     - 50
+     - 0
+     - 235,751 die
 
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit a7bf96c.
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit ddf780e.
