@@ -19,7 +19,7 @@ top_place_INPUTS = flow/setup.tcl flow/scan_stitch.tcl flow/route_trial.tcl flow
 # The top's clock tree is balanced to the partition's tree delay as its view
 # gives it, or to its own run's figure where a placed view has none.
 top_PARTITION_SUMMARY = build/partition/reports/final_summary.txt
-top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl flow/top/htree.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
+top_cts_INPUTS = flow/setup.tcl flow/corners.tcl flow/clock_gates.tcl flow/top/htree.tcl flow/top/htree_figures.tcl flow/scan_leaf_order.tcl $(top_PARTITION_SUMMARY)
 top_cts_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)
 top_route_INPUTS = flow/setup.tcl flow/corners.tcl flow/top/htree_figures.tcl $(top_PARTITION_SUMMARY)
 top_route_ENV = PARTITION_SUMMARY=$(top_PARTITION_SUMMARY)

@@ -249,6 +249,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by place before the tree, and most of their links
+# joined flops on different leaves, whose skew in shift mode took over 5,000
+# hold buffers. Each top segment is stitched again, with its own flops, so
+# that the flops of one leaf follow each other.
+source $flow_dir/scan_leaf_order.tcl
+for {set bin 0} {$bin < 9} {incr bin} {
+  if {$bin < 8} {
+    set head [$block findNet u_part_${bin}_scan_out]
+    set start [lrange [[[$block findInst u_part_$bin] findITerm scan_out] getAvgXY] end-1 end]
+  } else {
+    set port [$block findBTerm {scan_in[8]}]
+    set head [$port getNet]
+    set start [lrange [$port getFirstPinLocation] end-1 end]
+  }
+  lassign [restitch_by_leaf $head [lmap value $start {expr {$value / double([$block getDefUnits])}}]] flops before after
+  puts "scan chain $bin: $flops top flops, leaf changes $before before and $after after"
+}
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 2
 join_load_regions
