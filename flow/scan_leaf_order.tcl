@@ -112,8 +112,9 @@ proc leaf_order {flops start} {
 
 # Stitches a segment again in leaf order. The segment keeps its flops, its
 # head net and the cell that its last link drives, and the buffers of the
-# old links go once they drive nothing. Returns the number of leaf changes
-# along the segment before and after.
+# old links go once they drive nothing. The nets of the new links are added
+# to scan_link_nets. Returns the segment's length and its number of leaf changes
+# before and after.
 proc restitch_by_leaf {head_net start} {
   set link_buffers {}
   set flops [chain_segment $head_net link_buffers]
@@ -178,6 +179,7 @@ proc restitch_by_leaf {head_net start} {
       break
     }
   }
+  set ::scan_link_nets [concat $::scan_link_nets [lmap flop $ordered {[$flop findITerm QN] getNet}]]
   return [list [llength $ordered] $changes_before [leaf_changes $ordered]]
 }
 

@@ -256,6 +256,7 @@ global_route -start_incremental
 # hold buffers. Each top segment is stitched again, with its own flops, so
 # that the flops of one leaf follow each other.
 source $flow_dir/scan_leaf_order.tcl
+set scan_link_nets {}
 for {set bin 0} {$bin < 9} {incr bin} {
   if {$bin < 8} {
     set head [$block findNet u_part_${bin}_scan_out]
@@ -268,6 +269,26 @@ for {set bin 0} {$bin < 9} {incr bin} {
   lassign [restitch_by_leaf $head [lmap value $start {expr {$value / double([$block getDefUnits])}}]] flops before after
   puts "scan chain $bin: $flops top flops, leaf changes $before before and $after after"
 }
+
+# A new link can join leaves far apart, and the cell that drives a scan
+# output stays where the old last flop stood. Slew, capacitance and fanout are repaired on
+# the links' nets alone, with every other net held, as a repair of all nets
+# would also buffer the bus wires over the partitions.
+foreach net $scan_link_nets {
+  set link_net([$net getName]) 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![info exists link_net([$net getName])]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "scan links repaired: [llength $scan_link_nets] nets, [llength $held] others held"
 
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 2

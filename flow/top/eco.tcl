@@ -206,6 +206,40 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# INPUT PORT BUFFERS
+# Every switching input must meet a buffer before its logic. Inputs whose
+# loads include gates get one, sized by the repair that follows, at the centre
+# of those gates: it adds a stage but takes their pins off the wire from the
+# pin. Buffers placed at the pins cost 60 to 160 ps, since they then drove
+# that wire alone.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gates {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && ![$master isBlock]} {
+      lappend gates "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set box [[$iterm getInst] getBBox]
+      lappend xs [um [$box xCenter]]
+      lappend ys [um [$box yCenter]]
+    }
+  }
+  if {![llength $gates]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]_port_buffer
+  insert_buffer -load_pins [get_pins $gates] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [mean $xs] [mean $ys]] -buffer_name $name -net_name $name
+  incr port_buffers
+}
+puts "input port buffers: $port_buffers"
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
