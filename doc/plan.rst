@@ -451,7 +451,7 @@ Scan
 
 Resets are synchronous everywhere except in the reset synchronizers' own stages, because the kit's scan flip-flops have no asynchronous reset. Those stages are non-scan flip-flops kept off the chains, and their output is held inactive while ``scan_en`` is high. Clock gates take ``scan_en`` on their test pin.
 
-There are nine chains. Chain k (0 to 7) runs through a segment of the top and then partition k's single chain. Chain 8 holds the ``pclk`` flip-flops. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. The six stages of the three reset synchronizers stay off the chains.
+There are nine chains. Chain k (0 to 7) runs through a segment of the top and then partition k's single chain. Chain 8 holds the ``pclk`` flip-flops. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the top's clock tree is built, each chain's top segment is stitched again with the same flip-flops, so that those on one clock leaf follow each other. A link between two leaves sees their skew in shift mode and needs hold buffers, and the second stitch keeps the top's hold buffers inside the 7% of cell area (runs/top_scan_leaf_order.rst). The six stages of the three reset synchronizers stay off the chains.
 
 .. list-table:: Chains as stitched in the placement trial (runs/placement_congestion.rst)
    :header-rows: 1

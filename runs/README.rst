@@ -386,5 +386,41 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 50
      - 0
      - 235,751 die
+   * - Scan chains stitched again by clock leaf after the tree, commit bc4d951 (``top_scan_leaf_order.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -15.4 (SS); flat -35.3; sign-off -27.3
+     - -596
+     - +12.9 (FF); hold buffers 5.15% of cell area (9.41% before)
+     - 58
+     - 0
+     - 235,751 die
+   * - SLVT in the partition's placement repair, not kept (``partition_placement_slvt.rst``)
+     - partition and top
+     - GDS, after ECO, extracted
+     - partition +15.3, top -104.4 (SS); global routes at placement: partition +11.3, top -17.0
+     - top -1,742
+     - +11.3 (partition), +11.5 (top, FF)
+     - not read
+     - 0
+     - 21,118 and 235,751 die
+   * - Scan links repaired after the second stitch, a buffer at every input port that meets gates, commit f66f8f7 (``top_scan_leaf_order.rst``, ``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -1.0 (SS); flat -24.9; sign-off -9.5
+     - -1.7
+     - +12.3 (FF); hold buffers 5.08%
+     - 56
+     - 0
+     - 235,751 die
+   * - The same with a setup margin of 20 ps in the ECO stage in place of 5, not kept
+     - top
+     - ECO stage
+     - -0.8 (SS)
+     - not read
+     - +12.3 (FF)
+     - not read
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit ddf780e.

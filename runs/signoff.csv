@@ -4,16 +4,16 @@ vsu_partition,bench_cycles,24297
 vsu_partition,bench_probe_lanes,3
 vsu_partition,bench_triangles_per_kcycle,1566
 vsu_partition,bench_vertices_per_triangle_milli,943
-vsu_partition,cell_area_um2,8867.91
+vsu_partition,cell_area_um2,8848.59
 vsu_partition,core_area_um2,20803.9
 vsu_partition,die_area_um2,21118.4
 vsu_partition,excepted_endpoints,2
 vsu_partition,exceptions,3
-vsu_partition,hold_slack_ns,0.010556
+vsu_partition,hold_slack_ns,0.010898
 vsu_partition,period_ns,0.741
-vsu_partition,power_mw,78.7689
-vsu_partition,setup_slack_ns,-0.004258
+vsu_partition,power_mw,79.1034
+vsu_partition,setup_slack_ns,0.017481
 vsu_partition,synth_cells,42078
-vsu_partition,timed_endpoints,43822
-vsu_partition,wire_length_um,647725
+vsu_partition,timed_endpoints,43930
+vsu_partition,wire_length_um,647661
 vsu_top,synth_cells,20119
