@@ -422,5 +422,14 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - not read
      - 0
      - 235,751 die
+   * - Leaf nets of the input port register split in the ECO stage, not kept (``top_clock_slew_split.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -1.1 (SS); sign-off -11.3
+     - -2.2
+     - +13.2 (FF); sign-off clock-pin slew passes, 26 port registers over the skew limit at FF
+     - not read
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of commit ddf780e.
