@@ -113,7 +113,7 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - R12
      - Synthesis gives the 16 copies of the output head's bank bit a clock gate whose enable holds ``out_ready``. The gate is placed at the pins and the copies in the spine, so the gated clock net crosses the lower row. With a clock tree the gate's clock pin is early by that net, and the enable check loses the margin that ideal clocks show.
      - medium
-     - Open. Four changes were tried and not kept: front registers at the pins (runs/top_output_head.rst), two front registers loaded from registers only, the same with ungated fronts, and a gate for each 16 bits of the head (runs/top_output_fronts.rst). Each left the top further from setup than the kept RTL. Those trials were judged on an early port reference, which the flow took before any wires were loaded. Commits 2aba943 and 1548e96 read the reference on the wires, clone the head gate down to 16 registers and balance its clock again on the extraction, and the enable paths went from -116 to -11 ps in the flow's final stage; the head's bank copies then miss by up to 19.7 ps (runs/top_clock_balance.rst), and the miss stands in the pending list.
+     - Open. Four changes were tried and not kept: front registers at the pins (runs/top_output_head.rst), two front registers loaded from registers only, the same with ungated fronts, and a gate for each 16 bits of the head (runs/top_output_fronts.rst). Each left the top further from setup than the kept RTL. Those trials were judged on an early port reference, which the flow took before any wires were loaded. Commits 2aba943 and 1548e96 read the reference on the wires, clone the head gate down to 16 registers and balance its clock again on the extraction, and the enable paths went from -116 to -11 ps in the flow's final stage; the head's bank copies then miss by up to 19.7 ps (runs/top_clock_balance.rst). In the release build of commit f66f8f7 the flow's final stage reads -1.0 ps and sign-off -9.5 ps, where ``out_ready`` into ``head_last_q`` misses by about as much as some input port bits, and the miss stands in the pending list.
      - Top setup at SS after the clock tree (the top's sign-off timing)
    * - R13
      - The plan does not describe the output FIFO's two banks, it takes the issue cycle's budget from the input register although the issue now reads the port register when its queue is empty, and it does not say that ``release_q`` must stay in the spine beside the issue logic.
