@@ -16,4 +16,22 @@ vsu_partition,setup_slack_ns,0.017481
 vsu_partition,synth_cells,42078
 vsu_partition,timed_endpoints,43930
 vsu_partition,wire_length_um,647661
-vsu_top,synth_cells,20119
+vsu_top,bench_bins_per_triangle_milli,1037
+vsu_top,bench_cycles,24297
+vsu_top,bench_probe_lanes,3
+vsu_top,bench_triangles_per_kcycle,1566
+vsu_top,bench_vertices_per_triangle_milli,943
+vsu_top,cell_area_um2,7065.37
+vsu_top,core_area_um2,234552
+vsu_top,die_area_um2,235751
+vsu_top,excepted_endpoints,310
+vsu_top,exceptions,9
+vsu_top,hold_slack_ns,0.008121
+vsu_top,max_delays_ns,0.741
+vsu_top,period_ns,0.741
+vsu_top,power_mw,653.853
+vsu_top,setup_slack_ns,-0.009484
+vsu_top,synth_cells,19850
+vsu_top,throughput_margin,816
+vsu_top,timed_endpoints,42410
+vsu_top,wire_length_um,771971
