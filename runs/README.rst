@@ -431,5 +431,23 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - not read
      - 0
      - 235,751 die
+   * - Sign-off's IR analysis again on the release top of commit f66f8f7, one layer at a time made ideal, and with the partition's pins widened (``top_ir_partition_pins.rst``)
+     - top
+     - IR analysis on the routed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD drop at u_part_1 14.6 mV (2.08%); 1.5 mV with M5 ideal; 1.43% with 0.312 um pins
+   * - Partition M5 straps 0.408 um wide, via stacks as wide as the straps, not kept (``top_ir_partition_pins.rst``)
+     - partition
+     - placement
+     - -161.6 (global routes)
+     - not read
+     - -5.8
+     - M3 capacity 540,422 to 479,968 tracks
+     - n/a
+     - not read
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit f66f8f7.

@@ -1,0 +1,79 @@
+=====================================
+Top static drop at the partition pins
+=====================================
+
+Sign-off's IR check of the release build of commit f66f8f7 read 2.14% on VDD at the top, against the top's 1.5% share. Two places were over the share: a pair of clock buffers in a channel mouth (15.0 mV) and the eight partitions (14.6 mV at u_part_1, 2.08%). We ran the check's own analysis again on the same routed database, VDD only, with the power of that run (79.1 mW a partition), to find where the drop lies.
+
+Sensitivity by layer
+====================
+
+Each run set the sheet or cut resistance of some layers to 0.001 ohm and left the rest as sign-off sets them. The figure is the drop at u_part_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers set to 0.001 ohm
+     - Drop at u_part_1 (mV)
+     - Worst point
+   * - none (sign-off's figure)
+     - 14.6
+     - clock buffer in the channel mouth, 15.0 mV
+   * - M1 to M4, V1 to V4
+     - 14.6
+     - u_part_1
+   * - M5
+     - 1.5
+     - clock buffer
+   * - V5
+     - 13.3
+     - clock buffer
+   * - M6
+     - 10.0
+     - clock buffer
+   * - M7 and M8
+     - 11.1
+     - clock buffer
+   * - V6 to V8
+     - 12.8
+     - clock buffer
+   * - M9, or V9 with the pad layer
+     - 14.6
+     - clock buffer
+   * - every layer
+     - 0.03
+     - u_part_1
+
+Most of the partitions' drop is on M5, which at the top is only the partitions' own supply pins (41 straps of 0.12 um a net). The check's current file shows why. Each partition's current enters its pins at one row of nodes, on the instance's centre line (y = 60.48 um in u_part_1), 1.7 to 4.2 mA a pin, and runs along the 0.12 um straps to the M6 via rows 0.36 um and 5.04 um away. In the layout the partition draws that current over its whole area through its M2 to M5 via stacks, so the check places the partition's load more tightly than the layout does. The partition's own run counts its internal drop separately (1.09%).
+
+Wider partition straps
+======================
+
+Copies of the database with each M5 pin box of the partition widened, and the same analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition strap width (um)
+     - Drop at u_part_1 (mV)
+     - Share of 0.7 V
+   * - 0.12 (built)
+     - 14.6
+     - 2.08%
+   * - 0.216
+     - 11.5
+     - 1.65%
+   * - 0.312
+     - 10.0
+     - 1.43%
+
+The boxes were widened without new V5 cuts, so the figures leave out the vias that a wider strap would also get from the top's M6. A fit of these three points gives about 9.3 mV (1.33%) at 0.408 um.
+
+Change tried, not landed
+========================
+
+The partition's M5 straps were set to 0.408 um in its grid. With the M2 to M5 via stacks as wide as the straps, the M3 capacity of the partition's global-route trial fell from 540,422 to 479,968 tracks, M3 use rose from 65% to 73%, and setup on global routes at placement fell from -38.0 to -161.6 ps. A second run keeps the stacks at three columns (``add_pdn_connect -max_columns 3``), which is what a 0.12 um strap gave them. That run, and a top grid with a second M5 strap in every channel for the clock-buffer hotspot, had not finished when this record was written, so neither is in the landed flow and sign-off has not read them.
+
+Not checked
+===========
+
+VSS was not rerun. The hotspot in the channel mouth was not rerun with more M5 straps. These runs used sign-off's analysis script on the saved database, not a sign-off run, and their figures are not sign-off figures.
