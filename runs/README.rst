@@ -449,5 +449,14 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - M3 capacity 540,422 to 479,968 tracks
      - n/a
      - not read
+   * - The same with three-column via stacks from M2 to M5, not kept (``top_ir_partition_pins.rst``)
+     - partition
+     - placement
+     - -73.5 (global routes); +24.4 (placement)
+     - -3,049.9
+     - -5.8
+     - M3 capacity 526,295 tracks, 69% used
+     - n/a
+     - not read
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit f66f8f7.

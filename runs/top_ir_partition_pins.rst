@@ -71,7 +71,27 @@ The boxes were widened without new V5 cuts, so the figures leave out the vias th
 Change tried, not landed
 ========================
 
-The partition's M5 straps were set to 0.408 um in its grid. With the M2 to M5 via stacks as wide as the straps, the M3 capacity of the partition's global-route trial fell from 540,422 to 479,968 tracks, M3 use rose from 65% to 73%, and setup on global routes at placement fell from -38.0 to -161.6 ps. A second run keeps the stacks at three columns (``add_pdn_connect -max_columns 3``), which is what a 0.12 um strap gave them. That run, and a top grid with a second M5 strap in every channel for the clock-buffer hotspot, had not finished when this record was written, so neither is in the landed flow and sign-off has not read them.
+On the scripts of commit 04ec8f1, the partition's M5 straps were set to 0.408 um in its grid (``add_pdn_stripe -layer M5 -width 0.408``), with the spacing and pitch unchanged. With the M2 to M5 via stacks as wide as the straps, the M3 capacity of the partition's global-route trial fell from 540,422 to 479,968 tracks, M3 use rose from 65% to 73%, and setup on global routes at placement fell from -38.0 to -161.6 ps. A second run kept the stacks at three columns (``add_pdn_connect -max_columns 3``), which is what a 0.12 um strap gave them. M3 capacity was then 526,295 tracks at 69% use, and setup on global routes at placement -73.5 ps (placement estimate +24.4 ps, against +23.1 ps with the built straps). Both levels' routed results with these straps, and a top grid with a second M5 strap in every channel for the clock-buffer hotspot, had not been read when this record was written, so neither change is in the landed flow and sign-off has not read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, placement stage
+     - Built (0.12 um)
+     - 0.408 um, full stacks
+     - 0.408 um, three-column stacks
+   * - M3 capacity (tracks)
+     - 540,422
+     - 479,968
+     - 526,295
+   * - M3 use
+     - 65%
+     - 73%
+     - 69%
+   * - Setup on global routes (ps)
+     - -38.0
+     - -161.6
+     - -73.5
 
 Not checked
 ===========
