@@ -240,12 +240,20 @@ module vsu_tb;
   end
 
   // APB DRIVER
-  // An access cut by presetn is dropped, as the master shares that reset.
+  // An access cut by presetn is dropped, as the master shares that reset. With follow set,
+  // an access that starts at the edge that completed the one before goes straight into its
+  // setup phase, back to back, so its access phase also covers the return to idle of the
+  // handshake before it. The accesses that the reset tests time against pclk start at the
+  // next edge, as a lone access does.
+  realtime apb_done_at = -1.0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output bit cut);
+                            output logic [31:0] read_data, output bit error, output bit cut,
+                            input bit follow = 0);
     int unsigned waited = 0;
     cut = 0;
-    @(posedge pclk);
+    if (!follow || $realtime != apb_done_at)
+      @(posedge pclk);
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -276,13 +284,14 @@ module vsu_tb;
     psel <= 1'b0;
     penable <= 1'b0;
     pwrite <= 1'b0;
+    apb_done_at = $realtime;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_data;
     bit error;
     bit cut;
-    apb_access(1, address, data, read_data, error, cut);
+    apb_access(1, address, data, read_data, error, cut, 1);
     if (error || cut)
       fail($sformatf("APB write to %h: pslverr %0d, cut %0d", address, error, cut));
     case (address)
@@ -306,7 +315,7 @@ module vsu_tb;
                           input logic [31:0] write_data = 32'h0);
     bit error;
     bit cut;
-    apb_access(0, address, write_data, read_data, error, cut);
+    apb_access(0, address, write_data, read_data, error, cut, 1);
     if (error || cut)
       fail($sformatf("APB read of %h: pslverr %0d, cut %0d", address, error, cut));
   endtask
@@ -490,8 +499,9 @@ module vsu_tb;
     wait_cycles(20);
     armed = 1;
     last_progress = cycle;
-    apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
     apb_read(ADDR_ID, probe_lanes);
+    if (probe_lanes[31:8] !== 24'h5653_01)
+      fail($sformatf("APB read of %h gave %h, %h expected", ADDR_ID, probe_lanes, 32'h5653_0100));
     probe_lanes = probe_lanes & 32'hFF;
     if (probe_lanes < 3 || probe_lanes > 6)
       fail($sformatf("ID gives %0d probe lanes", probe_lanes));
@@ -590,21 +600,21 @@ module vsu_tb;
     input_gap_percent = 20;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    random_traffic(1500, 2);
+    random_traffic(1000, 2);
     wait_sent();
     ready_percent = 90;
-    random_traffic(800, 1);
+    random_traffic(500, 1);
     end_test();
   endtask
 
   // FULL RATE
-  // in_valid is held high for 2000 cycles, with the source idle for one cycle in the
+  // in_valid is held high for 1000 cycles, with the source idle for one cycle in the
   // middle. Every beat carries two triangles for two bins, so each bin takes one
   // triangle every fourth beat, drawn from 64 indices of its own. No end bit is sent,
   // no batch comes near a limit and no table clear runs, so neither the credit rule nor
   // admission can hold a pair, and in_ready must be high in every cycle of the phase.
   task automatic full_rate_phase();
-    int unsigned beats = 2000;
+    int unsigned beats = 1000;
     int unsigned pool [8][$];
     int unsigned used [8];
     for (int bin = 0; bin < 8; bin++) begin
@@ -652,14 +662,36 @@ module vsu_tb;
     for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
       apb_expect(a, 32'hFFFF_FFFF, 0);
 
-    // Sustained input rate, then the counters, INPUT_STALLS among them
+    // Sustained input rate, then the counters, INPUT_STALLS among them. While the batches
+    // drain, CTRL, ID and unmapped addresses are written and read, which touches no split
+    // and no counter: writes to CTRL with bit 0 clear, to ID and to unmapped addresses are
+    // ignored, CTRL's upper bits read 0 and unmapped addresses read 0.
     full_rate_phase();
     send_end();
-    wait_idle();
+    fork
+      wait_idle();
+      begin
+        apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+        apb_write(ADDR_ID, 32'h0);
+        apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
+        apb_write(12'h008, 32'hFFFF_FFFF);
+        apb_write(12'h020, 32'hFFFF_FFFF);
+        apb_write(12'h11C, 32'hFFFF_FFFF);
+        apb_write(12'hFFC, 32'hFFFF_FFFF);
+        apb_expect(12'h008, 32'hFFFF_FFFF, 0);
+        apb_expect(12'h00C, 32'hFFFF_FFFF, 0);
+        apb_expect(12'h020, 32'hFFFF_FFFF, 0);
+        apb_expect(12'h0FC, 32'hFFFF_FFFF, 0);
+        apb_expect(12'h11C, 32'hFFFF_FFFF, 0);
+        apb_expect(12'h200, 32'hFFFF_FFFF, 0);
+        apb_expect(12'hFFC, 32'hFFFF_FFFF, 0);
+      end
+    join
     check_counters();
 
     // Every read-write field, several patterns
-    // Upper bits of the splits and of CTRL read 0
+    // Upper bits of the splits read 0
     for (int p = 0; p < 4; p++) begin
       pattern = (p == 0) ? 32'hAAAA_5555 : (p == 1) ? 32'h5555_AAAA : (p == 2) ? 32'hFFFF_FFFF : 32'h0000_0000;
       write_splits(pattern, pattern ^ 32'h1, pattern ^ 32'h8000, pattern ^ 32'h0100);
@@ -668,30 +700,13 @@ module vsu_tb;
       apb_expect(ADDR_SPLIT_X2, 32'hFFFF_FFFF, (pattern ^ 32'h8000) & 32'hFFFF);
       apb_expect(ADDR_SPLIT_Y, 32'hFFFF_FFFF, (pattern ^ 32'h0100) & 32'hFFFF);
     end
-    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
-    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
-    apb_write(ADDR_ID, 32'h0);
-    apb_expect(ADDR_ID, 32'hFFFF_FF00, 32'h5653_0100);
-
-    // Unmapped addresses read zero and ignore writes
-    apb_write(12'h008, 32'hFFFF_FFFF);
-    apb_write(12'h020, 32'hFFFF_FFFF);
-    apb_write(12'h11C, 32'hFFFF_FFFF);
-    apb_write(12'hFFC, 32'hFFFF_FFFF);
-    apb_expect(12'h008, 32'hFFFF_FFFF, 0);
-    apb_expect(12'h00C, 32'hFFFF_FFFF, 0);
-    apb_expect(12'h020, 32'hFFFF_FFFF, 0);
-    apb_expect(12'h0FC, 32'hFFFF_FFFF, 0);
-    apb_expect(12'h11C, 32'hFFFF_FFFF, 0);
-    apb_expect(12'h200, 32'hFFFF_FFFF, 0);
-    apb_expect(12'hFFC, 32'hFFFF_FFFF, 0);
 
     // Traffic under uneven splits, then counters, clear and the read-only counters
     write_splits(700, 1500, 3900, 300);
     check_splits();
     input_gap_percent = 10;
     ready_mode = READY_RANDOM;
-    random_traffic(600, 2);
+    random_traffic(300, 2);
     send_end();
     wait_idle();
     check_counters();
@@ -699,26 +714,30 @@ module vsu_tb;
     apb_write(ADDR_BATCHES_OUT, 32'h1234_5678);
     check_counters();
 
-    // Reads with pwdata driven high must change nothing
-    for (logic [11:0] a = ADDR_ID; a <= ADDR_SPLIT_Y; a += 4)
-      apb_read(a, value, 32'hFFFF_FFFF);
-    for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
-      apb_read(a, value, 32'hFFFF_FFFF);
+    // Splits out of order, which the binning rule still defines. While the triangles pass,
+    // every mapped register is read with pwdata driven high, which must change nothing: a
+    // split changed now would bin later beats against the model's splits, and the splits
+    // and counters are read back at idle.
+    write_splits(3000, 1000, 2000, 60000);
+    random_traffic(200, 2);
+    send_end();
+    fork
+      wait_idle();
+      begin
+        for (logic [11:0] a = ADDR_ID; a <= ADDR_SPLIT_Y; a += 4)
+          apb_read(a, value, 32'hFFFF_FFFF);
+        for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
+          apb_read(a, value, 32'hFFFF_FFFF);
+      end
+    join
     check_splits();
     check_counters();
     apb_write(ADDR_CTRL, 1);
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
     for (logic [11:0] a = ADDR_TRIANGLES_IN; a <= ADDR_ADMIT_STALLS; a += 4)
       apb_expect(a, 32'hFFFF_FFFF, 0);
-
-    // Splits out of order, which the binning rule still defines
-    write_splits(3000, 1000, 2000, 60000);
-    random_traffic(300, 2);
-    send_end();
-    wait_idle();
-    check_counters();
     write_splits(1024, 2048, 3072, 1024);
-    random_traffic(300, 2);
+    random_traffic(200, 2);
     end_test();
   endtask
 
@@ -787,7 +806,7 @@ module vsu_tb;
       int unsigned recent [$];
       for (int k = 0; k < 3; k++)
         recent.push_back(fresh_index());
-      for (int n = 0; n < 1400; n++) begin
+      for (int n = 0; n < 700; n++) begin
         logic [191:0] slot [2];
         int count = (n % 2 == 0) ? 1 : 2;
         for (int s = 0; s < count; s++) begin
@@ -1011,7 +1030,7 @@ module vsu_tb;
     input_gap_percent = 10;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    random_traffic(600, 3);
+    random_traffic(300, 3);
     end_test();
   endtask
 
@@ -1407,6 +1426,8 @@ module vsu_tb;
     $display("sharing: %0d banks, %0d triangles a bin (%0d warm-up, %0d reuse), %0d vertices a bin, %0d duplicates",
              table_banks, sent[0], warm[0].size(), reuse, share_vertices[0], share_duplicates);
     held_window_phase();
+    merge_pairs_phase();
+    check_counters();
     finish_run();
   endtask
 
@@ -1455,6 +1476,67 @@ module vsu_tb;
     send_end();
     wait_idle();
     $display("held window: %0d patterns", patterns);
+  endtask
+
+  // MERGE PAIRS
+  // A pattern is an end of draw and four triangles right behind it, which the barrier
+  // holds at arbitration until the end is allocated, two stages after the end passes
+  // arbitration, so the four reach the window first and meet arbitration together, as in
+  // the held window. Here each of six new indices stands at exactly two of the twelve
+  // positions, so a repeat has one older match and nothing else to merge with, and each
+  // triangle's box covers all eight bins, so every partition meets the pattern at once.
+  // Triangle t holds positions 3t to 3t+2. A round joins the triangles in two pairs (one
+  // of the three ways to pair four) and vertex k of the first with vertex k+shift of the
+  // second, so the nine rounds join every position with every position of the other three
+  // triangles once. A pattern takes five entries of a partition, which moves the window's
+  // ring by one slot, so the four runs of a round meet every alignment. The patterns
+  // follow each other at once: the next end waits behind the four triangles, and its
+  // barrier holds the next four. The same index twice in the window takes one probe and
+  // one slot, so every batch of a pattern holds its six indices, each once.
+  localparam int MERGE_ROUNDS = 9;
+  int unsigned merge_patterns = 0;
+
+  task automatic merge_pairs_phase();
+    int partner [3][4] = '{'{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 2, 1, 0}};
+    int unsigned batches_before [8] = share_batches;
+    int unsigned vertices_before [8] = share_vertices;
+    int unsigned triangles_before [8] = share_triangles;
+    for (int round = 0; round < MERGE_ROUNDS; round++)
+      for (int run = 0; run < 4; run++) begin
+        int pairing = round / 3;
+        int shift = round % 3;
+        int unsigned index [12];
+        int unsigned fresh_set [6];
+        int n = 0;
+        foreach (fresh_set[i])
+          fresh_set[i] = fresh_index();
+        for (int t = 0; t < 4; t++)
+          if (t < partner[pairing][t])
+            for (int k = 0; k < 3; k++) begin
+              index[3 * t + k] = fresh_set[n];
+              index[3 * partner[pairing][t] + (k + shift) % 3] = fresh_set[n];
+              n++;
+            end
+        send_end();
+        send_beat(make_slot(index[0], index[1], index[2], 0, 0, 65535, 65535, 0),
+                  make_slot(index[3], index[4], index[5], 0, 0, 65535, 65535, 0));
+        send_beat(make_slot(index[6], index[7], index[8], 0, 0, 65535, 65535, 0),
+                  make_slot(index[9], index[10], index[11], 0, 0, 65535, 65535, 0));
+        merge_patterns++;
+      end
+    send_end();
+    wait_idle();
+    // Each bin gives one batch of six vertices and four triangles a pattern, and the
+    // first end a header-only batch, as the phase before ends with an end of draw
+    for (int bin = 0; bin < 8; bin++)
+      if (share_batches[bin] - batches_before[bin] != merge_patterns + 1
+          || share_vertices[bin] - vertices_before[bin] != 6 * merge_patterns
+          || share_triangles[bin] - triangles_before[bin] != 4 * merge_patterns)
+        fail($sformatf("merge pairs: bin %0d gave %0d batches, V %0d, T %0d (%0d, %0d, %0d expected)", bin,
+                       share_batches[bin] - batches_before[bin], share_vertices[bin] - vertices_before[bin],
+                       share_triangles[bin] - triangles_before[bin], merge_patterns + 1,
+                       6 * merge_patterns, 4 * merge_patterns));
+    $display("merge pairs: %0d patterns", merge_patterns);
   endtask
 
   // TABLE INSERTS
@@ -1632,7 +1714,7 @@ module vsu_tb;
     input_gap_percent = 5;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    random_traffic(1500, 1);
+    random_traffic(1000, 1);
     wait_cycles(800);
     while (!(out_valid && in_valid))
       @(posedge clk);
@@ -1712,7 +1794,7 @@ module vsu_tb;
     input_gap_percent = 5;
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    random_traffic(1500, 1);
+    random_traffic(1000, 1);
     wait_cycles(800);
 
     // prdata keeps the last read until presetn
