@@ -458,5 +458,23 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - M3 capacity 526,295 tracks, 69% used
      - n/a
      - not read
+   * - The same with one-column via stacks, on the RTL with the declarations of ``partition_rtl_names.rst`` and four threads, not kept (``top_ir_partition_pins.rst``)
+     - partition
+     - routed, ECO stopped
+     - -118.6 (routed); -128.9 (global routes at placement)
+     - -5,722.1 (routed)
+     - +34.5 (SS), +3.4 (FF), routed
+     - 3,598 at the route stage
+     - 53
+     - not read
+   * - Partition RTL with packed inner dimensions, for the RTL check's names, not kept (``partition_rtl_names.rst``)
+     - partition
+     - routed; ECO stopped on router violations
+     - -60.9 (routed); -87.6 (global routes at placement)
+     - -1,735.9 (routed)
+     - +30.9 (SS), +11.1 (FF), routed
+     - 2,841 at the route stage
+     - 4 after routing; 2 to 17 in the ECO stage
+     - 8,865 (cells, routed)
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit f66f8f7.

@@ -93,7 +93,36 @@ On the scripts of commit 04ec8f1, the partition's M5 straps were set to 0.408 um
      - -161.6
      - -73.5
 
+Single-column stacks
+--------------------
+
+A third run kept the stacks at one column (``add_pdn_connect -max_columns 1``), on the partition's RTL with the declarations tried in ``partition_rtl_names.rst``, with four threads, beside a run of the built straps on the same RTL with eight. M3 capacity no longer fell (544,464 tracks against 540,422), but M5 lost 12% of its capacity (457,066 against 519,346 tracks). Placement timing on global routes was as scattered as before between the two runs, while the routed results were worse with the wide straps in every figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, RTL with the declarations tried
+     - Built (0.12 um), 8 threads
+     - 0.408 um, one-column stacks, 4 threads
+   * - Setup on global routes at placement (ps)
+     - -87.6 (TNS -21,985)
+     - -128.9 (TNS -1,741)
+   * - Setup after the clock tree (ps)
+     - +1.1
+     - +8.1
+   * - Global-route overflow at the route stage (tracks)
+     - 2,841
+     - 3,598
+   * - Router violations after detailed routing
+     - 4
+     - 53
+   * - Setup on the routed design (ps)
+     - -60.9
+     - -118.6
+
+The thread counts differ, so the comparison is not exact. Neither run finished its ECO stage (the built straps' run stopped on router violations at the table banks' corners, the other was stopped), so neither reached sign-off. The wide straps stay out of the flow.
+
 Not checked
 ===========
 
-VSS was not rerun. The hotspot in the channel mouth was not rerun with more M5 straps. These runs used sign-off's analysis script on the saved database, not a sign-off run, and their figures are not sign-off figures.
+VSS was not rerun. The hotspot in the channel mouth was not rerun with more M5 straps, and the channel straps' script was never run. These runs used sign-off's analysis script on the saved database, not a sign-off run, and their figures are not sign-off figures.
