@@ -165,7 +165,7 @@ Inside the partition
 In R0 the spine edge is north. The floorplan follows the data flow from the pins to the table and back to the drain. The placement trial in runs/placement_congestion.rst placed it as follows.
 
 * One ping-pong side stands at each end, the vertex buffer at the south (outer) edge and the triangle buffer stacked above it, pins facing the centre. All macro pins sit on one edge, so the macros west of the centre are mirrored (MY). The triangle buffer starts 49.68 um above the core edge.
-* The four table banks stand along the south edge between the two buffer columns, in two facing pairs that share a pin channel each, one bank of each pair mirrored. The space between the columns goes to the pin channels in proportion to the live pins each one serves, 20.9 um beside each vertex buffer and 11.4 um in each bank pair.
+* The four table banks stand along the south edge between the two buffer columns, in two facing pairs that share a pin channel each, one bank of each pair mirrored. They stand 4.32 um (two placement grids) above the core's edge, over a corridor in which the rows are taken out: the long nets between the two ends of the partition, among them the vertex buffers' write data, pass under the banks there on M2 and M4 (runs/partition_bank_corridor.rst). The space between the columns goes to the pin channels in proportion to the live pins each one serves, 20.9 um beside each vertex buffer and 11.4 um in each bank pair.
 * Partial blockages at 40% density over a 5.4 um band above the bank row and over each vertex buffer's channel keep room for the wires that leave the channels northward. They guide global placement and are removed before legalization.
 * The probe, arbitration, compare and allocation logic fills the region above the banks toward the spine edge, placed at a target density of 0.60.
 * Macros keep a halo of 1.08 um in x and 0.54 um in y.

@@ -64,16 +64,16 @@ module vsu_allocator
   logic [D-1:0]             flight_end;
   logic [D-1:0]             flight_stale;
   logic [D-1:0]             flight_stale_head;          // copy of flight_stale for the head selects
-  logic [INDEX_BITS-1:0]    flight_index [D][3];
-  logic [BANK_BITS-1:0]     flight_bank [D][3];
-  logic [ENTRY_BITS-1:0]    flight_address [D][3];
-  logic [2:0]               flight_done [D];
-  logic [2:0]               flight_follow [D];
-  logic [2:0]               flight_hit [D];
-  logic [FLIGHT_BITS-1:0]   flight_distance [D][3];     // entries back to the leader
-  logic [1:0]               flight_source [D][3];       // vertex of the leader
-  logic [SLOT_BITS-1:0]     flight_slot [D][3];
-  logic [SLOT_BITS-1:0]     recent_slot [RECENT][3];
+  logic [2:0][INDEX_BITS-1:0]  flight_index [D];
+  logic [2:0][BANK_BITS-1:0]   flight_bank [D];
+  logic [2:0][ENTRY_BITS-1:0]  flight_address [D];
+  logic [2:0]                  flight_done [D];
+  logic [2:0]                  flight_follow [D];
+  logic [2:0]                  flight_hit [D];
+  logic [2:0][FLIGHT_BITS-1:0] flight_distance [D];       // entries back to the leader
+  logic [2:0][1:0]             flight_source [D];         // vertex of the leader
+  logic [2:0][SLOT_BITS-1:0]   flight_slot [D];
+  logic [2:0][SLOT_BITS-1:0]   recent_slot [RECENT];
   logic [D-1:0]             head;                       // one-hot, selects the fields
   logic [D-1:0]             head_state;                 // copy of head, selects the flags
 

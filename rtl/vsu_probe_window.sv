@@ -79,11 +79,11 @@ module vsu_probe_window
   logic [P-1:0]                  slot_done;
   logic [P-1:0]                  slot_follow;
   logic [LEADER_BITS-1:0]        slot_leader [P];
-  logic                          older [W][W];                 // [s][t]: s arrived before t
-  logic                          older_stop [W][W];            // copy for the stop
-  logic                          older_bank [W][W];            // copy for the bank requests
-  logic                          pair_index [P][P];            // [a][b] for a < b
-  logic                          pair_bank [P][P];             // [a][b] for a < b
+  logic [W-1:0]                  older [W];                    // [s][t]: s arrived before t
+  logic [W-1:0]                  older_stop [W];               // copy for the stop
+  logic [W-1:0]                  older_bank [W];               // copy for the bank requests
+  logic [P-1:0]                  pair_index [P];               // [a][b] for a < b
+  logic [P-1:0]                  pair_bank [P];                // [a][b] for a < b
   logic [RING_BITS-1:0]          tail;
 
   // The triangles that left in the last cycle stay visible as leaders for one

@@ -476,5 +476,23 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 2,841 at the route stage
      - 4 after routing; 2 to 17 in the ECO stage
      - 8,865 (cells, routed)
+   * - Table banks over a 2.16 um routing corridor, RTL with one flat unpacked dimension, not kept (``partition_bank_corridor.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +17.7 (SS); routed -57.5; global routes at placement -10.9
+     - 0
+     - +10.8 (FF)
+     - 1,481 at the route stage
+     - 0
+     - 8,772 (cells, routed)
+   * - Table banks over a 4.32 um routing corridor, RTL with packed inner dimensions (``partition_bank_corridor.rst``, ``partition_rtl_names.rst``)
+     - partition
+     - GDS, after ECO, extracted; whole sign-off run
+     - +18.8 (SS), +19.5 in sign-off; routed -19.3; global routes at placement -8.6
+     - 0
+     - +10.7 (FF), +10.3 in sign-off
+     - 329 at the route stage
+     - 0
+     - 8,847 (cells, routed)
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs of commit b02174a (partition) and commit 50f19e8 (top). ``top_final.png`` is made by ``make build/top/final.png`` from the routed top of the release build of commit f66f8f7.

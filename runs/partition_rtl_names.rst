@@ -2,7 +2,7 @@
 Partition RTL check and register names
 ======================================
 
-Sign-off's RTL check pairs each register of the final netlist with one of the RTL by name before it proves their next states equal. On the partition it has failed in every build since the first routed one, with 1,727 of 8,795 registers and 28 table-bank read addresses reported as different, while the equivalence checker proves the same netlists equal to the RTL. The row is listed as a fault of the command. We found the names behind it and a declaration change that passes the check on a synthesized netlist. The change is not in the RTL yet, because the partition's layout on it did not finish.
+Sign-off's RTL check pairs each register of the final netlist with one of the RTL by name before it proves their next states equal. On the partition it has failed in every build since the first routed one, with 1,727 of 8,795 registers and 28 table-bank read addresses reported as different, while the equivalence checker proves the same netlists equal to the RTL. The row is listed as a fault of the command. We found the names behind it and a declaration change that passes the check on a synthesized netlist. The change waited for a partition floorplan that routes it, and is in the RTL since the bank corridor of ``partition_bank_corridor.rst`` (see the last section).
 
 Cause
 =====
@@ -63,9 +63,23 @@ The ECO stage then stopped each time on router violations at the corners of the 
 * Calls without the wires of every net on a cell within 1, 2 and 3 um of a violation (20, 82 and 516 nets): 4, 21 and then over 700 in the last call's passes, so the route drew apart.
 * Calls from the same wires, each with a seed of its own: 4 after the first, 0 after the second. The first round's extracted timing then read -384.7 ps on setup with 161 slew violations, and the second round's route left 17 violations after two seeds, so the run was stopped.
 
-On the database of the first stop, three calls with seeds 1, 2 and 3 gave 2, 2 and 0, so the router can close these corners, but only with detours that the timing does not survive. The cure is more room in the bank channels' corners in the floorplan, which we did not try. Until then the RTL stays as landed and the RTL check's row stays open.
+On the database of the first stop, three calls with seeds 1, 2 and 3 gave 2, 2 and 0, so the router can close these corners, but only with detours that the timing does not survive. The cure is more room in the bank channels' corners in the floorplan, which we did not try in that run. Until then the RTL stayed as landed and the RTL check's row stayed open.
 
 Not checked
 ===========
 
-The RTL check was not run on a routed netlist of the changed RTL. The top was not built on it. The mutation checks were not run on it, though the draw goes by each expression's text and the change touches declarations only.
+In those runs the RTL check was not run on a routed netlist of the changed RTL, the top was not built on it, and the mutation checks were not run on it.
+
+Landed with the bank corridor
+=============================
+
+With the table banks raised over a routing corridor (``partition_bank_corridor.rst``), the partition on the packed declarations routed with no router violation, and its ECO stage met setup (+18.8 ps) and hold (+10.7 ps at FF) in one round. The whole sign-off run on that build passed the RTL check on the final netlist:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 1091 s
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  slack        36 of 36 items passed, 684 s
+
+The same run failed two checks. The mutation check caught 25 of 30 mutants, one short of the 85% that it asks for, on a draw that the changed RTL moved (the survivors lie in the allocator, the probe window and the batch writer). The record check read a wire length of 626,610 um against the 647,661 um recorded for the old floorplan. The RTL check's 'tool:' row is out of ``signoff/pending``.
+

@@ -168,17 +168,72 @@ set vertex_spare [expr {$spare * $vertex_pins / double($pin_total)}]
 set pair_spare [expr {$spare * $pair_pins / double($pin_total)}]
 puts [format "channels: %.1f um spare, %.1f um to each vertex buffer (%d pins), %.1f um to each bank pair (%d pins)" \
   $spare $vertex_spare $vertex_pins $pair_spare $pair_pins]
+# The banks stand two placement grids above the core's south edge, over the
+# corridor described below.
+set corridor_height [expr {2 * $y_grid}]
+set bank_bottom [expr {$core_bottom + $corridor_height}]
 set x [expr {$span_left + $vertex_channel + $vertex_spare}]
 for {set pair 0} {$pair < $bank_pairs} {incr pair} {
   set west_x [expr {floor($x / $x_grid) * $x_grid}]
   set east_x [snap_up [expr {$west_x + $bank_width + $bank_channel + $pair_spare}] $x_grid]
-  place_at [lindex $table_banks [expr {2 * $pair}]] $west_x $core_bottom MY
-  place_at [lindex $table_banks [expr {2 * $pair + 1}]] $east_x $core_bottom R0
+  place_at [lindex $table_banks [expr {2 * $pair}]] $west_x $bank_bottom MY
+  place_at [lindex $table_banks [expr {2 * $pair + 1}]] $east_x $bank_bottom R0
   set x [expr {$east_x + $bank_width + 2 * $halo_x}]
 }
-set bank_top [expr {$core_bottom + [um [$bank_master getHeight]]}]
+set bank_top [expr {$bank_bottom + [um [$bank_master getHeight]]}]
 set first_bank [lindex [lsort -real [lmap bank $table_banks {um [[$bank getBBox] xMin]}]] 0]
 set last_bank [lindex [lsort -real [lmap bank $table_banks {um [[$bank getBBox] xMax]}]] end]
+
+# CORRIDOR UNDER THE BANKS
+# Long nets between the two ends of the partition, among them the vertex
+# buffers' write data, take the shortest way under the banks along the core's
+# south edge. With the banks on that edge only the die's margin was left
+# there: global routing overflowed along it in every run, and the router's
+# shorts lay where it met the banks' pin corners. The rows under each bank
+# and its halos are taken out, so that the corridor holds no cells and its
+# M2 and M4 tracks are free for those wires. With one placement grid the
+# corridor was still the tightest area of the global routes; with two it was
+# not (runs/partition_bank_corridor.rst).
+proc cut_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {max(0, ($x0 - $row_x0) / $site_width)}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+  return $cut
+}
+set corridor_rows 0
+foreach bank $table_banks {
+  set box [$bank getBBox]
+  incr corridor_rows [cut_rows_in [expr {[um [$box xMin]] - $halo_x}] $core_bottom [expr {[um [$box xMax]] + $halo_x}] [um [$box yMin]]]
+}
+puts [format "corridor: %.2f um under the banks, %d row segments cut" [expr {$bank_bottom - $core_bottom}] $corridor_rows]
 
 # CHANNEL MOUTHS
 # Every wire of a pin channel leaves it northward past the tops of the banks,
