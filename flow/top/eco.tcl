@@ -107,6 +107,7 @@ foreach net [$block getNets] {
 set added 0
 set skewed 0
 set balance_cells {}
+set port_chain 0
 foreach group $balance_groups {
   lassign $group loads registers prefix
   set links [expr {min(12, int(round(($target - [mean [arrivals $registers max]]) / $link_ps)))}]
@@ -134,6 +135,82 @@ foreach group $balance_groups {
   }
   incr added [expr {max($links, 0)}]
 }
+# PORT REGISTERS TO THE MEAN
+# Sign-off holds every register at the stream ports within 5% of the period
+# of the mean arrival, from which their budgets count. The groups above meet
+# the target on average, while single leaves can come out ahead of it. A port
+# register more than a link ahead gets links ahead of its own clock pin, as
+# far as the paths it launches leave room, one chain for the registers of a
+# leaf that need the same count.
+set stream_inputs [get_ports {in_valid in_data* out_ready}]
+set stream_outputs [get_ports {in_ready out_valid out_data* out_last}]
+proc port_register_clock {pin} {
+  if {[catch {get_full_name [get_property $pin instance]} name]} {
+    return {}
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    return {}
+  }
+  return [list "[$inst getName]/CLK"]
+}
+set port_clock_pins {}
+foreach pin [get_fanout -from $stream_inputs -endpoints_only] {
+  lappend port_clock_pins {*}[port_register_clock $pin]
+}
+foreach pin [get_fanin -to $stream_outputs -startpoints_only] {
+  lappend port_clock_pins {*}[port_register_clock $pin]
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set port_arrivals [arrivals $port_clock_pins max]
+set port_groups [dict create]
+set bounded 0
+foreach pin $port_clock_pins arrival $port_arrivals {
+  set links [expr {int(floor(($target - $arrival) / $link_ps))}]
+  if {$links < 1} {
+    continue
+  }
+  set inst [lindex [split $pin /] 0]
+  set launch 1e9
+  foreach output [get_pins -quiet [list $inst/QN $inst/Q]] {
+    set launch [expr {min($launch, [get_property $output slack_max])}]
+  }
+  set room [expr {int(floor(($launch - 5.0) / $link_ps))}]
+  if {$room < $links} {
+    set links [expr {max($room, 0)}]
+    incr bounded
+  }
+  if {$links < 1} {
+    continue
+  }
+  set leaf [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  dict lappend port_groups [list $leaf $links] $pin
+}
+set port_links 0
+set port_moved 0
+dict for {key loads} $port_groups {
+  lassign $key leaf links
+  set box [[$block findInst [lindex [split [lindex $loads 0] /] 0]] getBBox]
+  set prefix port_clock_[incr port_chain]
+  for {set link 0} {$link < $links} {incr link} {
+    set cell BUFx4f_ASAP7_75t_L
+    if {$link == $links - 1 && [llength $loads] > 4} {
+      set cell BUFx12f_ASAP7_75t_L
+    }
+    set location [list [expr {[um [$box xMin]] - 0.54 * ($link % 6 + 1)}] [expr {[um [$box yMin]] + 0.27 * ($link / 6 + 1)}]]
+    lappend balance_cells [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell \
+      -location $location -buffer_name ${prefix}_$link -net_name ${prefix}_$link]]
+  }
+  incr port_links $links
+  incr port_moved [llength $loads]
+}
+puts [format "port registers: %d at the stream ports, %d moved toward %.1f ps by %d links in %d chains, %d held short by their own paths" \
+  [llength $port_clock_pins] $port_moved $target $port_links [dict size $port_groups] $bounded]
+
 join_load_regions
 set_dont_touch $balance_cells
 puts [format "clock balance: %d groups against %.1f ps, %d links added, %d gates a link later for their enables" \
@@ -240,6 +317,12 @@ foreach port [$block getBTerms] {
 }
 puts "input port buffers: $port_buffers"
 
+# Setup is repaired without new buffers first. On one build the full repair
+# alone reached -42 ps on its own estimate but read -363 ps timed in full, and
+# was taken back whole, its sizing and threshold swaps too (-111 ps left).
+# Without buffers the same moves stood at -42 ps. The full repair that follows
+# keeps only what it gains.
+repair_timing -setup -setup_margin 5 -skip_buffering
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
