@@ -494,5 +494,23 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 329 at the route stage
      - 0
      - 8,847 (cells, routed)
+   * - Top on the partition with the bank corridor, ECO repair without buffers first, release build of commit a00b89a (``top_eco_repair_order.rst``, ``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted; whole sign-off run
+     - -56.2 (SS); sign-off -59.8; flat -37.2; routed -160.2; global routes at placement -66.7
+     - -760.4
+     - +12.5 (FF); hold buffers 5.42%
+     - 45 at the route stage
+     - 0
+     - 235,751 die
+   * - The same ECO stage as before on that partition, not kept (``top_eco_repair_order.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -110.9 (SS)
+     - -5,641.7
+     - +12.5 (FF)
+     - 45 at the route stage
+     - 0
+     - 235,751 die
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the release build of commit a00b89a.

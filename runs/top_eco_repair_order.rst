@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Top ECO stage: repair without buffers first
-=========================================
+===========================================
 
 The top was built on the partition with the bank corridor and the packed RTL (``partition_bank_corridor.rst``). Its ECO stage, unchanged, ended at -110.9 ps of setup at SS, against -1.0 ps on the partition of commit 0fc4559.
 
