@@ -42,9 +42,9 @@ proc stitch_flops {head_net ordered} {
   return $previous
 }
 
-# Drives an output port from net through a buffer placed at anchor, in place
+# Drives an output port from net through a buffer at its pin, in place
 # of the constant that the netlist gives the port. The constant's cells go.
-proc drive_scan_port {port_name net anchor} {
+proc drive_scan_port {port_name net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port_name] getNet]
   foreach iterm [$port_net getITerms] {
@@ -58,7 +58,19 @@ proc drive_scan_port {port_name net anchor} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  $buffer setOrigin {*}[$anchor getOrigin]
+
+  # The buffer stands at the pin, so that the port sees one cell's edge
+  # whatever the chain's length, and the wire from the last flop is repaired
+  # inside the level.
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setOrigin $x $y
   $buffer setPlacementStatus PLACED
 }
 

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 set chain [snake_order $flops 10.0 0]
 set last_net [stitch_flops [[$block findBTerm scan_in] getNet] $chain]
-drive_scan_port scan_out $last_net [lindex $chain end]
+drive_scan_port scan_out $last_net
 remove_scan_tie
 puts "scan chain: [llength $chain] flops from scan_in to scan_out"
 global_connect

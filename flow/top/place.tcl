@@ -62,11 +62,11 @@ for {set bin 0} {$bin < 8} {incr bin} {
   set head [odb::dbNet_create $block u_part_${bin}_scan_out]
   $partition_output connect $head
   set chain [snake_order [dict get $segments $bin] 10.0 [expr {$bin >= 4}]]
-  drive_scan_port "scan_out\[$bin\]" [stitch_flops $head $chain] [lindex $chain end]
+  drive_scan_port "scan_out\[$bin\]" [stitch_flops $head $chain]
   puts "scan chain $bin: u_part_$bin, then [llength $chain] top flops"
 }
 set chain [snake_order $apb_flops 10.0 0]
-drive_scan_port {scan_out[8]} [stitch_flops [[$block findBTerm {scan_in[8]}] getNet] $chain] [lindex $chain end]
+drive_scan_port {scan_out[8]} [stitch_flops [[$block findBTerm {scan_in[8]}] getNet] $chain]
 remove_scan_tie
 puts "scan chain 8: [llength $chain] pclk flops"
 global_connect
