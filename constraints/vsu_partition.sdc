@@ -52,7 +52,11 @@ set boundary_outputs [get_ports {tri_credit* drn_request drn_request_end drn_val
 set_input_delay {*}$outside -max 445 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 445 $boundary_outputs
-set_output_delay {*}$outside -min 0 $boundary_outputs
+
+# The top's capturing registers sit on a later branch than this level's mean
+# clock. Flat timing at FF required up to 10.1 ps at drn_valid where a zero
+# budget allowed 3.7, so every output holds 12 ps more.
+set_output_delay {*}$outside -min -12 $boundary_outputs
 
 # SCAN PORTS
 # The chain ports get the shift budget in both modes, since the pins and
