@@ -283,6 +283,38 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# STACKED BUFFERS
+# Setup repair at placement left chains of buffers standing on one spot, each
+# with a single load (three on out_ready's way to the head gate enables, 18 ps
+# each). A setup buffer whose input comes from another buffer within 2 um,
+# and is its only load, adds a stage and no drive, so it goes. The repairs
+# that follow size the remaining driver.
+set stacked {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$input getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set here [$inst getBBox]
+    set there [$driver getBBox]
+    if {abs([$here xCenter] - [$there xCenter]) + abs([$here yCenter] - [$there yCenter]) < 2 * [$block getDefUnits]} {
+      lappend stacked [$inst getName]
+    }
+  }
+}
+puts "stacked setup buffers: [llength $stacked]"
+if {[llength $stacked]} {
+  remove_buffers {*}$stacked
+}
+
 # INPUT PORT BUFFERS
 # Every switching input must meet a buffer before its logic. Inputs whose
 # loads include gates get one, sized by the repair that follows, at the centre
