@@ -56,7 +56,7 @@ partition_SYNTH_WORDS :=
 # The output FIFO's bank select copies and last flag sit at the output pins
 # and load on out_ready. A gate of their own would clock them ahead of the
 # plain tree and take that from the enable path, so they keep a multiplexer.
-top_UNGATED := u_output_fifo.head_bank_q* u_output_fifo.head_last_q
+top_UNGATED := u_output_fifo.g_head_half*.bank_q* u_output_fifo.head_last_q u_output_fifo.last_bank_q
 top_SYNTH_WORDS = blackbox=vsu_partition lib=$(partition_VIEW_SLOW) $(foreach name,$(top_UNGATED),ungated=$(name))
 
 define synth_stage

@@ -24,6 +24,7 @@ module vsu_output_fifo
   localparam int POINTER_BITS = $clog2(OUTPUT_FIFO_DEPTH);
   localparam int BANK_ROWS = OUTPUT_FIFO_DEPTH / 2;
   localparam int SELECT_COPIES = 16;
+  localparam int HALF_BITS = STREAM_WIDTH / 2;
 
   // STORAGE
   // Entry i belongs to bank i mod 2 and row i/2, so consecutive beats alternate
@@ -101,20 +102,18 @@ module vsu_output_fifo
   // undone by the region reset one edge later.
   logic                     head_valid_q;
   logic                     head_last_q;
-  logic [STREAM_WIDTH-1:0]  head_data_q;
+  logic                     last_bank_q;    // bank of the oldest stored beat, for the last flag
   logic [POINTER_BITS:0]    count_q;        // stored beats, with one loaded at the last edge
   logic [POINTER_BITS:0]    count_next;
   logic                     count_one_q;    // count_q is one or more
   logic                     count_two_q;    // count_q is two or more
   logic                     occupied;       // a stored beat is not yet in the head
-  logic [SELECT_COPIES-1:0] head_bank_q;    // bank of the oldest stored beat, a copy per 16 bits
+  logic                     occupied_after_load;
+  logic                     occupied_after_hold;
   logic                     send;
   logic                     head_load;
-  logic                     head_clk;
-  logic [STREAM_WIDTH:0]    head_next;
 
   assign out_valid = head_valid_q & port_reset_n;
-  assign out_data = head_data_q;
   assign out_last = head_last_q;
 
   // A full head is replaced only on a send, an empty one whenever a beat is stored.
@@ -125,42 +124,75 @@ module vsu_output_fifo
   // the head's own registers.
   assign occupied = loaded_q ? count_two_q : count_one_q;
   assign count_next = count_q + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(loaded_q);
-
-  for (genvar b = 0; b <= STREAM_WIDTH; b++) begin : g_head_bit
-    assign head_next[b] = head_bank_q[(b % STREAM_WIDTH) / 16] ? bank_beat[1][b] : bank_beat[0][b];
-  end
-
-  vsu_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data_q <= head_next[STREAM_WIDTH-1:0];
-  end
+  assign occupied_after_load = (count_next > (POINTER_BITS+1)'(1));
+  assign occupied_after_hold = (count_next != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid_q <= 1'b0;
       head_last_q <= 1'b0;
+      last_bank_q <= 1'b0;
       loaded_q <= 1'b0;
       count_q <= '0;
       count_one_q <= 1'b0;
       count_two_q <= 1'b0;
-      head_bank_q <= '0;
     end else begin
       head_valid_q <= occupied | (head_valid_q & !out_ready);
       if (head_load) begin
-        head_last_q <= head_next[STREAM_WIDTH];
-        head_bank_q <= ~head_bank_q;
+        head_last_q <= last_bank_q ? bank_beat[1][STREAM_WIDTH] : bank_beat[0][STREAM_WIDTH];
+        last_bank_q <= !last_bank_q;
       end
       loaded_q <= head_load;
       count_q <= count_next;
-      count_one_q <= (count_next != '0);
-      count_two_q <= (count_next > (POINTER_BITS+1)'(1));
+      count_one_q <= occupied_after_hold;
+      count_two_q <= occupied_after_load;
     end
+  end
+
+  // HEAD HALVES
+  // Each half of the head keeps its own copies of the valid and occupied flags,
+  // its own gate and the bank bits of its 128 bits, so that out_ready meets two
+  // enables, each amid its half of the output pins. A single enable ran from
+  // the middle of the pins to gates up to 200 um away, and the gates are
+  // clocked ahead of their registers.
+  for (genvar h = 0; h < 2; h++) begin : g_head_half
+    logic                       valid_q;
+    logic                       occupied_q;
+    logic                       load;
+    logic                       half_clk;
+    logic [SELECT_COPIES/2-1:0] bank_q;   // a copy per 16 bits
+    logic [HALF_BITS-1:0]       data_q;
+
+    assign load = occupied_q & (out_ready | !valid_q);
+
+    vsu_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      for (int b = 0; b < HALF_BITS; b++) begin
+        data_q[b] <= bank_q[b / 16] ? bank_beat[1][h * HALF_BITS + b] : bank_beat[0][h * HALF_BITS + b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid_q <= 1'b0;
+        occupied_q <= 1'b0;
+        bank_q <= '0;
+      end else begin
+        valid_q <= occupied_q | (valid_q & !out_ready);
+        occupied_q <= load ? occupied_after_load : occupied_after_hold;
+        if (load) begin
+          bank_q <= ~bank_q;
+        end
+      end
+    end
+
+    assign out_data[h * HALF_BITS +: HALF_BITS] = data_q;
   end
 
   // STREAM EVENTS
