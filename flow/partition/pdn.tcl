@@ -6,13 +6,16 @@ set_voltage_domain -power VDD -ground VSS
 
 # CELL GRID
 # M1 rails with M2 followpins on them, and M5 straps over the whole partition,
-# which are also the supply pins that the top joins from M6.
+# which are also the supply pins that the top joins from M6. The top's drop
+# check feeds each partition's current into its pins, and on 0.12 um straps
+# most of the top's drop lay on them. The stacks from M2 keep one column of
+# vias, because stacks as wide as the straps took M3 and M4 tracks.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 
 # MACRO GRID
 # The macros' supply pins are M4 bars across their full width; the M5 straps
