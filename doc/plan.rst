@@ -48,7 +48,7 @@ The top's units sit along the spine between the two rows of partitions, west to 
 * The split registers sit with the register block, so the input stage keeps a registered copy of them next to the pins. Each box coordinate is compared with that copy one 4-bit nibble at a time before the port register, because a whole 16-bit compare does not fit behind the port's input delay. The port register holds the nibble results, and the issue cycle joins them into the bin mask.
 * The issue stage keeps a credit counter for each partition's input FIFO. It issues a pair only when every partition that the pair hits has room, and a pair carrying an end of draw only when all eight have room. A full partition therefore stalls the unit only through its credits, and no stall signal has to cross the spine in one cycle. Credits come back through a register at the partition's pins and a second one at the counters, so the spine wire has a cycle to itself.
 * The issue register drives one 192-bit broadcast bus along the spine to four spine registers, one per column, each fed straight from the issue register and shared by the column's two partitions. Every partition is then the same number of cycles from the issue stage.
-* The merger has a stage at each column that takes the beat of the column's lower or upper partition, a choice registered at the grant. A chain of three registered 2:1 stages along the spine joins the columns from west to east and ends at the output FIFO (16 beats in two banks of eight that take beats in turn, and a head register at the pins that picks the bank holding the oldest beat) in the east half of the spine, above the ``out_*`` pins. Grants are round-robin with the end-of-draw rule of the interface specification, and partition 0 comes first after reset. Beat credits from the output FIFO pace the granted partition. Grant and credit pulses leave through two registers, the second at the partition pins, and the column flags are registered once more before the grant logic. Every grant comes from a choice registered a cycle earlier, so an idle merger grants one cycle after it sees a request.
+* The merger has a stage at each column that takes the beat of the column's lower or upper partition, a choice registered at the grant. A chain of three registered 2:1 stages along the spine joins the columns from west to east and ends at the output FIFO (16 beats in two banks of eight that take beats in turn, and a head register at the pins that picks the bank holding the oldest beat). The head is split into two halves of 128 bits, each with its own clock gate and its own copies of the valid and occupied flags and of the bank bits, so that ``out_ready`` meets one enable amid each half of the output pins rather than one enable net along all of them (runs/top_output_head_halves.rst) in the east half of the spine, above the ``out_*`` pins. Grants are round-robin with the end-of-draw rule of the interface specification, and partition 0 comes first after reset. Beat credits from the output FIFO pace the granted partition. Grant and credit pulses leave through two registers, the second at the partition pins, and the column flags are registered once more before the grant logic. Every grant comes from a choice registered a cycle earlier, so an idle merger grants one cycle after it sees a request.
 * The register block lives in the ``clk`` domain. The APB slave in the ``pclk`` domain reaches it through a four-phase request and acknowledge handshake. Each counter is held in four 8-bit segments with registered carries, because a 32-bit sum does not fit the period, and an access waits up to three cycles until no carry is pending.
 * Every region of the spine (input stage, register block, split registers, issue, merger, output FIFO and each column) takes the synchronized main reset through its own register, to keep each load small. Each partition gets its reset through its column's register and one more register at its pins.
 
@@ -170,7 +170,7 @@ In R0 the spine edge is north. The floorplan follows the data flow from the pins
 * The probe, arbitration, compare and allocation logic fills the region above the banks toward the spine edge, placed at a target density of 0.60.
 * Macros keep a halo of 1.08 um in x and 0.54 um in y.
 
-The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows and M5 vertical straps 0.12 um wide every 5.4 um over the whole partition, and the M5 straps are the supply pins. The macros' M4 supply bars are joined to the M5 straps that cross them. Sign-off read a static drop of 1.09% at the partition's M5 pins, within its 1.5% share (build of commit a7bf96c).
+The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows and M5 vertical straps 0.312 um wide every 5.4 um over the whole partition, joined to M2 by stacks one via wide, and the M5 straps are the supply pins. The top's drop check feeds each partition's current into these pins, and at 0.12 um most of the top's drop lay on them (runs/top_ir_partition_pins.rst). The macros' M4 supply bars are joined to the M5 straps that cross them. Sign-off read a static drop of 1.09% at the partition's M5 pins, within its 1.5% share (build of commit a7bf96c).
 
 Top outline
 -----------

@@ -120,9 +120,47 @@ A third run kept the stacks at one column (``add_pdn_connect -max_columns 1``), 
      - -60.9
      - -118.6
 
-The thread counts differ, so the comparison is not exact. Neither run finished its ECO stage (the built straps' run stopped on router violations at the table banks' corners, the other was stopped), so neither reached sign-off. The wide straps stay out of the flow.
+The thread counts differ, so the comparison is not exact. Neither run finished its ECO stage (the built straps' run stopped on router violations at the table banks' corners, the other was stopped), so neither reached sign-off. The wide straps stayed out of the flow then.
 
 Not checked
 ===========
 
 VSS was not rerun. The hotspot in the channel mouth was not rerun with more M5 straps, and the channel straps' script was never run. These runs used sign-off's analysis script on the saved database, not a sign-off run, and their figures are not sign-off figures.
+
+0.312 um straps on the corridor RTL (kept)
+==========================================
+
+Once the table banks stood over their routing corridor (``partition_bank_corridor.rst``), the partition had room on M5 again. Commit 376404b sets the straps to 0.312 um with one-column stacks from M2. Both partitions below use 8 threads and the RTL and constraints of commit c2588e8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - 0.12 um
+     - 0.312 um, one-column stacks
+   * - Setup on global routes at placement (ps)
+     - -12.6 (TNS -26.5)
+     - -19.4 (TNS -479.6)
+   * - Global-route overflow at the route stage (tracks)
+     - 297
+     - 3,565
+   * - Router violations after detailed routing
+     - 0
+     - 0
+   * - Setup after the final stage, SS (ps)
+     - +12.0
+     - +15.2
+   * - Hold after the final stage, FF (ps)
+     - +10.6
+     - +10.8
+
+Sign-off's grid, LVS, routing and DRC checks passed on the wide-strap partition in a run of those checks alone. The top on it met setup in its own flow (+2.7 ps at SS).
+
+A run of sign-off's slack, electrical and IR checks alone, on a top built from the same files as the release build of commit 376404b (the partitions at the 78.9 mW of the partition's run on commit 8286781), read:
+
+.. code-block:: text
+
+   OPEN  ir  1 of 2 items passed
+         fail drop/VDD: 2.4403 % (at most 1.5), 17.1 mV at clkbuf_2_1__f_htree_tap_south_gates (231.903, 10.53)
+
+VSS now passes, and the partitions no longer lead on VDD. The worst points are a cluster of clock buffers of the south strip's tree, and the row-end cells beside them, in the mouth of the channel between ``u_part_0`` and ``u_part_1`` (15.9 to 17.1 mV from x = 230.5 to 232.1 um at y = 10.53 um), and the same at the channel's west side (14.4 mV at x = 224.0 to 224.6 um). These cells draw their current along the M1 and M2 rails to the M5 straps every 5.4 um. Denser M5 straps there, or spreading those buffers, have not been run.
