@@ -512,5 +512,67 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 45 at the route stage
      - 0
      - 235,751 die
-
+   * - Scan-out buffer at its pin and a 12 ps hold budget at the outputs, commits 07608b5 and 8776916 (``partition_scan_out_pin.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +12.0 (SS); global routes at placement -12.6
+     - 0
+     - +10.6 (FF)
+     - 297 at the route stage
+     - 0
+     - 8,866 (cells, routed)
+   * - Top on that partition, one head gate (``top_eco_stacked_buffers.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -50.9 (SS); routed -142.4; global routes at placement -38.8
+     - -2,621.5
+     - +12.2 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Stacked setup buffers removed in the ECO stage, commit a34b7e4 (``top_eco_stacked_buffers.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -38.2 (SS)
+     - -337.4
+     - +12.2 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Head loaded through multiplexers, a load term per 16 bits, not kept (``top_output_head_mux.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -113.2 (SS); routed -208.2; global routes at placement -120.5
+     - -22,187.2
+     - +9.1 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Head in two halves, commit 8286781 (``top_output_head_halves.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - +1.3 (SS); routed -80.6; global routes at placement +1.1
+     - 0
+     - +13.0 (FF)
+     - 27 at the route stage
+     - 0
+     - 235,751 die
+   * - Partition M5 straps 0.312 um wide, one-column stacks, commit 376404b (``top_ir_partition_pins.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +15.2 (SS); global routes at placement -19.4
+     - 0
+     - +10.8 (FF)
+     - 3,565 at the route stage
+     - 0
+     - 8,803 (cells, routed)
+   * - Top on that partition
+     - top
+     - GDS, after ECO, extracted
+     - +2.7 (SS); global routes at placement +6.2
+     - 0
+     - +11.9 (FF)
+     - not read
+     - 0
+     - 235,751 die
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the release build of commit a00b89a.
