@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -51,10 +52,31 @@ for name in missing:
     layout.cell(name).clear_shapes()
     print("empty cell " + name)
 
+# A block's GDS holds via cells named as this level's DEF vias, with other
+# enclosures: the partition's VIA45_1_2_58_58 has a 144 x 96 nm M4 pad where
+# the top's has 104 x 24 nm, and overwriting gave every top via the larger pad,
+# which shorted the supplies in the top's GDS. Such cells are renamed after
+# their library's top cell before the merge, and only macro cells overwrite.
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for gds in arguments.gds:
-    layout.read(gds, gds_options)
+own_cells = {cell.name for cell in layout.each_cell() if cell.name not in macros}
+renamed = 0
+for number, gds in enumerate(arguments.gds):
+    library = pya.Layout()
+    library.read(gds)
+    prefix = library.top_cell().name if len(library.top_cells()) == 1 else f"library{number}"
+    clashes = [cell for cell in library.each_cell() if cell.name in own_cells]
+    if not clashes:
+        layout.read(gds, gds_options)
+        continue
+    for cell in clashes:
+        cell.name = f"{prefix}_{cell.name}"
+        renamed += 1
+    copy = f"{arguments.output}.{number}.gds"
+    library.write(copy)
+    layout.read(copy, gds_options)
+    os.remove(copy)
+print(f"cells of the GDS files renamed for clashes with this level's own: {renamed}")
 
 # HARDENED BLOCKS
 # The DEF reader placed the mirrored (FS) copies of a block one block height
