@@ -39,17 +39,19 @@ lappend corridors [blockage $m7 0 0 $die_width 2.16]
 
 # UNIT GRID
 # M1 rails and M2 followpins for the spine's cells, joined to M6 through M5
-# straps. M6 straps also cross every partition's M5 supply pins. M7 straps sit
-# at a twentieth of the column pitch, so that a pair falls in the middle of
-# every channel. The partitions draw their supply along the M6 straps between
-# two M7 straps, and at a tenth of the column pitch that run alone gave most
-# of the drop. M8 and M9 carry power alone, as densely as their spacing rule
-# allows, with the supply pins on M9.
+# straps every 2.7 um. The clock buffers bunched in the channel mouths draw
+# their current along the thin rails, and with M5 straps every 5.4 um they
+# read 17.1 mV of drop there. M6 straps also cross every partition's M5
+# supply pins. M7 straps sit at a twentieth of the column pitch, so that a
+# pair falls in the middle of every channel. The partitions draw their supply
+# along the M6 straps between two M7 straps, and at a tenth of the column
+# pitch that run alone gave most of the drop. M8 and M9 carry power alone, as
+# densely as their spacing rule allows, with the supply pins on M9.
 set strap_pair [expr {2 * 0.544 + 0.096}]
 define_pdn_grid -name unit -pins M9
 add_pdn_stripe -grid unit -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid unit -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid unit -layer M7 -width 0.544 -spacing 0.096 -pitch [expr {$column_pitch / 20}] \
   -offset [expr {($channel - $strap_pair) / 2}]
