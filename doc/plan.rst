@@ -170,7 +170,7 @@ In R0 the spine edge is north. The floorplan follows the data flow from the pins
 * The probe, arbitration, compare and allocation logic fills the region above the banks toward the spine edge, placed at a target density of 0.60.
 * Macros keep a halo of 1.08 um in x and 0.54 um in y.
 
-The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows and M5 vertical straps 0.312 um wide every 5.4 um over the whole partition, joined to M2 by stacks one via wide, and the M5 straps are the supply pins. The top's drop check feeds each partition's current into these pins, and at 0.12 um most of the top's drop lay on them (runs/top_ir_partition_pins.rst). The macros' M4 supply bars are joined to the M5 straps that cross them. Sign-off read a static drop of 1.09% at the partition's M5 pins, within its 1.5% share (build of commit a7bf96c).
+The partition has 467 pins (202 in, 265 out). They stand on M5 along the spine edge, the triangle inputs and credits west of ``clk`` and the drain and events east of it, with ``clk`` at the centre of the edge. Routing uses M1 to M5. The supply grid uses M1 and M2 rails along the rows and M5 vertical straps 0.312 um wide every 5.4 um over the whole partition, joined to M2 by stacks one via wide, and the M5 straps are the supply pins. The top's drop check feeds each partition's current into these pins, and at 0.12 um most of the top's drop lay on them (runs/top_ir_partition_pins.rst). The macros' M4 supply bars are joined to the M5 straps that cross them. Sign-off read a static drop of 0.96% at the partition's M5 pins, within its 1.5% share (release build of commit 376404b).
 
 Top outline
 -----------
@@ -217,7 +217,7 @@ The logic of the wide ports sits in the spine, and no buffer fits over a partiti
 Top power grid
 --------------
 
-The top's grid uses M6 to M9, with M8 and M9 for power only, and is fed over its M9 straps. M6 straps cross the partitions and drop onto their M5 supply pins. The buses and the clock use M6 and M7, so the straps on those layers leave the bus corridors and the H-tree free. The spine's cells take their rails from M1 and M2 stitched to M6.
+The top's grid uses M6 to M9, with M8 and M9 for power only, and is fed over its M9 straps. M6 straps cross the partitions and drop onto their M5 supply pins. The buses and the clock use M6 and M7, so the straps on those layers leave the bus corridors and the H-tree free. The spine's cells take their rails from M1 and M2 stitched to M6 through M5 straps every 2.7 um, since clock buffers bunched in the channel mouths drew 17.1 mV along the rails with straps every 5.4 um (runs/top_grid_channel_mouths.rst).
 
 A partition draws its supply along the M6 straps between two M7 straps, so the M7 pitch sets most of the top's drop. The M7 pairs stand every twentieth of the column pitch (about 11 um) and take about 10% of the M7 tracks over the lower row. M8 straps are 2.0 um wide every 10.8 um and M9 straps 2.0 um every 21.6 um, as dense as their spacing rule allows (commit c871334, runs/top_grid_ir.rst).
 

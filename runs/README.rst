@@ -575,4 +575,31 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - not read
      - 0
      - 235,751 die
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the release build of commit a00b89a.
+   * - Release build of commit 376404b, partition (``signoff_excerpts.rst``)
+     - partition
+     - GDS, after ECO, extracted; whole sign-off run
+     - +15.2 (SS), +17.5 in sign-off; global routes at placement -19.4
+     - 0
+     - +10.8 (FF), +10.4 in sign-off
+     - 3,565 at the route stage
+     - 0
+     - 8,803 (cells, routed)
+   * - Release build of commit 376404b, top (``signoff_excerpts.rst``, ``top_gds_via_names.rst``)
+     - top
+     - GDS, after ECO, extracted; whole sign-off run
+     - +2.7 (SS); sign-off -5.9 (2 endpoints); flat -22.1; global routes at placement +6.2
+     - 0
+     - +11.9 (FF); +5.5 in sign-off (shift, FF)
+     - not read
+     - 0 (sign-off's DRC failed on the GDS merge)
+     - 235,751 die
+   * - Top M5 straps every 2.7 um, on the partition of commit 376404b (``top_grid_channel_mouths.rst``)
+     - top
+     - GDS, after ECO, extracted; sign-off's IR, LVS, grid, routing and DRC checks alone
+     - -1.0 (SS); global routes at placement +23.2
+     - -1.6
+     - +12.8 (FF)
+     - 56 at the route stage
+     - 0
+     - 235,751 die
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the release build of commit 376404b.
