@@ -100,4 +100,20 @@ Top, whole run:
 
 The top's LVS and DRC failures come from the GDS merge, which gave the top's vias the partition's via cells of the same names (``top_gds_via_names.rst``). Its clock items are listed in ``signoff/pending`` since this run.
 
-@PARTIAL@
+Runs of single checks after the release build, each with its own ``--out``:
+
+.. code-block:: text
+
+   release build's layout, GDS merged again with commit 4bf6c25 (--only lvs,drc; drc stopped unfinished to free memory)
+   PASS  lvs          7 of 7 items passed, 613 s
+
+   top of commit 5e57ebc, M5 straps every 2.7 um, GDS merged with the fix (--only ir,lvs, then lvs,drc,grid,routing, then drc)
+   FAIL  ir           2 of 3 items passed, 1479 s
+         fail pending/*: nothing fails under the pending row vsu_top:ir: remove the row
+   PASS  lvs          7 of 7 items passed, 681 s
+   PASS  grid         7 of 7 items passed, 806 s
+   PASS  routing      6 of 6 items passed, 1856 s
+   FAIL  drc          3 of 4 items passed, 2592 s
+         fail rule/M4.W.3: 5526 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (221.54, 14.50) in vsu_top ...
+
+The LVS line of the second top comes from its run with the merge fix; an earlier run of ``--only ir,lvs`` on that top, merged before the fix, failed LVS with the same short as the release build.

@@ -42,4 +42,6 @@ The same routed top, with only the GDS merged again, passed sign-off's LVS check
 
    PASS  lvs          7 of 7 items passed, 613 s
 
-The release build's whole sign-off run keeps the failing result, because its GDS was merged before the fix.
+The release build's whole sign-off run keeps the failing result, because its GDS was merged before the fix. Its DRC failures (M4.AUX.3, M4.S.1, M4.S.2, M4.W.3 and M5.AUX.3, from x = 497 um at y = 125 to 135 um) are likely on the same top via pads, but the DRC run on the re-merged GDS was stopped unfinished to free memory, so that was not confirmed.
+
+On the top of commit 5e57ebc, merged with the fix, sign-off's DRC check alone failed one rule, M4.W.3, with 5,526 markers at the partitions' strap positions (x = 11, 16, 22, 27 um and on, 5.4 um apart in ``u_part_0``). They sit on the partition's own ``VIA45_1_5_58_58`` pads under its 0.312 um straps, 312 x 96 nm on M4, whose height is four times the 24 nm minimum. The partition's own DRC run passed and did not report that rule, and why the two differ was not found. A stack whose M4 pad is an odd multiple of 24 nm high is the likely fix, and has not been tried.

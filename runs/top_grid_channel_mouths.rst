@@ -49,9 +49,23 @@ Both tops use the partition of commit 376404b and 8 threads. The second was merg
      - 4.62%
    * - sign-off IR, VDD
      - 2.44% (17.1 mV)
-     - 1.35% (9.4 mV), both nets pass
+     - 1.35% (9.4 mV), both nets within the share
    * - sign-off LVS, grid, routing, DRC
      - LVS failed on the GDS merge; grid, routing and DRC passed in the whole run
-     - @CHECKS@
+     - LVS, grid and routing pass; DRC fails rule M4.W.3 (5,526 markers) on the partition's via pads, see ``top_gds_via_names.rst``
 
 The setup and tap-spread figures move with the placement, which the denser straps changed. The tap spread stands close to its 20 ps limit in the flow's estimate, and setup, clocks, flat timing and the other checks have not been run on this top.
+
+Sign-off's lines from the runs of single checks on this top:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1479 s
+         fail pending/*: nothing fails under the pending row vsu_top:ir: remove the row
+   PASS  lvs          7 of 7 items passed, 681 s
+   PASS  grid         7 of 7 items passed, 806 s
+   PASS  routing      6 of 6 items passed, 1856 s
+   FAIL  drc          3 of 4 items passed, 2592 s
+         fail rule/M4.W.3: 5526 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (221.54, 14.50) in vsu_top ...
+
+The IR run read the pending list of commit 2e88fcf, whose IR row this change makes stale; its only failing item is that row.
