@@ -70,8 +70,11 @@ set_output_delay {*}$outside_apb -min 0 $apb_outputs
 
 # RESET PINS
 # rst_n and presetn are asynchronous and reach only the clear pins of their
-# synchronizers, which assert at once and release over two clocked stages.
-# A bound of one main period keeps the assertion timely, and hold is not checked.
+# synchronizers, which assert at once and release over two clocked stages. The
+# synchronizers' outputs fall without a clock edge, so the port gates take them
+# directly, the main domain's region reset registers take them as the first stage
+# of a synchronizer, and the APB slave's flops only through two more stages. A
+# bound of one main period keeps the assertion timely, and hold is not checked.
 set_max_delay 741 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # No hold relation exists at an asynchronous pin, as the synchronizers' second stage absorbs a late release.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,8 +1,8 @@
 // APB slave in the pclk domain, forwarding each access to the clk-domain registers.
 module vsu_apb_slave (
   input  logic        pclk,
-  input  logic        preset_n,          // synchronized presetn
-  input  logic        main_running,      // low while the main domain is in reset
+  input  logic        preset_n,          // synchronized presetn, falls without a pclk edge
+  input  logic        main_running,      // low while the main domain is in reset, falls without a pclk edge
 
   input  logic        psel,
   input  logic        penable,
@@ -35,6 +35,22 @@ module vsu_apb_slave (
     .data_out(acknowledge_sync)
   );
 
+  // RESET SYNCHRONIZERS
+  // Both reset views fall as soon as their pin does, between pclk edges. The flops
+  // here take them only through two more stages, so that one edge never splits the
+  // state, the request and its fields over a fall. Only pready takes preset_n directly.
+  logic apb_reset_n;
+  logic main_seen;
+
+  vsu_sync #(
+    .WIDTH(2)
+  ) u_reset_view_sync (
+    .clk(pclk),
+    .rst_n(1'b1),
+    .data_in({preset_n, main_running}),
+    .data_out({apb_reset_n, main_seen})
+  );
+
   // ACCESS STATE
   typedef enum logic [1:0] {
     IDLE,
@@ -57,7 +73,7 @@ module vsu_apb_slave (
   // its acknowledge within three clk periods of seeing the request low, well inside the
   // two pclk edges that a presetn pulse lasts.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
+    if (!apb_reset_n) begin
       state_q <= IDLE;
       request <= 1'b0;
       ready_q <= 1'b0;
@@ -67,7 +83,7 @@ module vsu_apb_slave (
       ready_q <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (access & !main_running) begin
+          if (access & !main_seen) begin
             state_q <= RESPOND;
             ready_q <= 1'b1;
             error_q <= 1'b1;
@@ -78,7 +94,7 @@ module vsu_apb_slave (
           end
         end
         WAIT: begin
-          if (!main_running) begin
+          if (!main_seen) begin
             state_q <= RESPOND;
             request <= 1'b0;
             ready_q <= 1'b1;
@@ -102,11 +118,11 @@ module vsu_apb_slave (
   // HELD REQUEST FIELDS
   // They change only when a request goes up, and stay put while it is high.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
+    if (!apb_reset_n) begin
       request_address <= '0;
       request_write <= 1'b0;
       request_data <= '0;
-    end else if ((state_q == IDLE) & access & main_running & !acknowledge_sync) begin
+    end else if ((state_q == IDLE) & access & main_seen & !acknowledge_sync) begin
       request_address <= paddr[11:2];
       request_write <= pwrite;
       request_data <= pwdata;
@@ -114,10 +130,10 @@ module vsu_apb_slave (
   end
 
   // RESPONSE
-  // A main reset that starts in the response cycle also turns the response into an
-  // error, because its effect may already be undone.
+  // Both come from registers alone. A main reset that falls in the last cycles of
+  // an access, before the synchronizer shows it, lets the access complete normally.
   assign pready = ready_q & preset_n;
-  assign pslverr = ready_q & (error_q | !main_running);
-  assign prdata = pslverr ? 32'd0 : data_q;
+  assign pslverr = ready_q & error_q;
+  assign prdata = data_q;
 
 endmodule

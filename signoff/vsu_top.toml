@@ -88,7 +88,7 @@ reason = "APB address bits 1:0 are ignored, and every register holds 16 bits or 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both reset pins are asynchronous and each reaches only the clear pins of a two-stage reset synchronizer, rst_n in both domains"
+reason = "both reset pins are asynchronous and reach only the clear pins of two-stage reset synchronizers, rst_n in both domains; the synchronizers' outputs, which fall without a clock edge, reach the gates of in_ready, out_valid and pready, the main domain's region reset registers, and pclk flops only through a further two-flop synchronizer in the APB slave"
 
 [[crossing]]
 scheme = "other"
