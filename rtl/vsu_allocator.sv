@@ -50,7 +50,7 @@ module vsu_allocator
   output logic [TABLE_BANKS-1:0]                      write_valid,
   output logic [TABLE_BANKS*ENTRY_BITS-1:0]           write_address,
   output logic [TABLE_BANKS*64-1:0]                   write_data,
-  output logic                                        clear_start
+  output logic                                        sweep_start
 );
 
   localparam int D = FLIGHT_DEPTH;
@@ -319,7 +319,6 @@ module vsu_allocator
   logic                     triangle_pair_next;
   logic [TAG_BITS-1:0]      tag_next;
   logic [TAG_BITS-1:0]      write_tag;
-  logic                     tag_wrap;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -366,8 +365,7 @@ module vsu_allocator
       vertices_next = '0;
       triangles_next = '0;
     end
-    tag_wrap = (close | take_end) & (tag_next < batch_tag);
-    clear_start = tag_wrap;
+    sweep_start = (close | take_end) & (tag_next[TAG_BITS-1] != batch_tag[TAG_BITS-1]);
   end
 
   // TABLE WRITE-BACK

@@ -123,6 +123,27 @@ module vsu_input_stage
     assign input_entry[s].index = slot[95:0];
   end
 
+  // TABLE CLEAR WAIT
+  // No probe issues while the partitions clear their tables after reset, so in_ready
+  // stays low until a pair taken at its first high edge reaches the probe window in
+  // the first cycle after the clear. The count is the clear's length less the cycles
+  // from this region's release to the partitions' and from a transfer to the window.
+  // A triangle accepted after reset then waits no longer than one in an idle unit.
+  localparam int WARM_CYCLES = CLEAR_CYCLES - 5;
+
+  logic [$clog2(WARM_CYCLES+1)-1:0] warm_count_q;
+  logic                             warm_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      warm_count_q <= '0;
+      warm_q <= 1'b0;
+    end else if (!warm_q) begin
+      warm_count_q <= warm_count_q + 1'b1;
+      warm_q <= warm_count_q == ($clog2(WARM_CYCLES+1))'(WARM_CYCLES - 1);
+    end
+  end
+
   // PORT CREDITS
   // Every accepted pair holds one of QUEUE_DEPTH credits until the issue takes it. The
   // credit comes back through release_q, so in_ready depends only on registers at the
@@ -149,8 +170,8 @@ module vsu_input_stage
       release_q <= 1'b0;
     end else begin
       credit_q <= credit_next;
-      in_ready_q <= (credit_next != 2'd0);
-      in_ready_port_q <= (credit_next != 2'd0);
+      in_ready_q <= (credit_next != 2'd0) & warm_q;
+      in_ready_port_q <= (credit_next != 2'd0) & warm_q;
       release_q <= pair_take;
     end
   end

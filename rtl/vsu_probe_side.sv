@@ -120,7 +120,7 @@ module vsu_probe_side
   logic [TABLE_BANKS-1:0]                write_valid;
   logic [TABLE_BANKS*ENTRY_BITS-1:0]     write_address;
   logic [TABLE_BANKS*64-1:0]             write_data;
-  logic                                  clear_start;
+  logic                                  sweep_start;
   logic [TABLE_BANKS-1:0]                result_valid;
   logic [TABLE_BANKS*FLIGHT_BITS-1:0]    result_flight;
   logic [TABLE_BANKS*2-1:0]              result_vertex;
@@ -140,7 +140,7 @@ module vsu_probe_side
     .write_valid     (write_valid),
     .write_address   (write_address),
     .write_data      (write_data),
-    .clear_start     (clear_start),
+    .sweep_start     (sweep_start),
     .clearing        (table_clearing),
     .result_valid    (result_valid),
     .result_flight   (result_flight),
@@ -187,7 +187,7 @@ module vsu_probe_side
     .write_valid          (write_valid),
     .write_address        (write_address),
     .write_data           (write_data),
-    .clear_start          (clear_start)
+    .sweep_start          (sweep_start)
   );
 
 endmodule

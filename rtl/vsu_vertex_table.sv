@@ -18,8 +18,8 @@ module vsu_vertex_table
   input  logic [TABLE_BANKS-1:0]              write_valid,
   input  logic [TABLE_BANKS*ENTRY_BITS-1:0]   write_address,
   input  logic [TABLE_BANKS*64-1:0]           write_data,
-  input  logic                                clear_start,
-  output logic                                clearing,
+  input  logic                                sweep_start,
+  output logic                                clearing,   // after reset, with probes held
 
   // compare results
   output logic [TABLE_BANKS-1:0]              result_valid,
@@ -32,19 +32,27 @@ module vsu_vertex_table
   localparam int MATCH_BITS = 1 + TAG_BITS + INDEX_BITS;
 
   // TABLE CLEAR
+  // The macros power up random, so after reset every entry is cleared before the
+  // first probe issues. Each time the batch tag enters the other half of its range
+  // the entries are cleared again beside the probes, so that no entry lives to see
+  // its own tag come round. A write-back that meets the sweep is dropped, which
+  // costs a duplicate only.
   logic [ENTRY_BITS-1:0] clear_address;
+  logic                  sweeping;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
+      sweeping <= 1'b0;
       clear_address <= '0;
-    end else if (clear_start) begin
-      clearing <= 1'b1;
+    end else if (sweep_start) begin
+      sweeping <= 1'b1;
       clear_address <= '0;
-    end else if (clearing) begin
+    end else if (clearing | sweeping) begin
       clear_address <= clear_address + 1'b1;
       if (clear_address == ENTRY_BITS'(CLEAR_CYCLES - 1)) begin
         clearing <= 1'b0;
+        sweeping <= 1'b0;
       end
     end
   end
@@ -61,7 +69,7 @@ module vsu_vertex_table
       bank_write_enable = write_valid[b];
       bank_write_address = write_address[ENTRY_BITS*b +: ENTRY_BITS];
       bank_write_data = write_data[64*b +: 64];
-      if (clearing) begin
+      if (clearing | sweeping) begin
         bank_write_enable = 1'b1;
         bank_write_address = clear_address;
         bank_write_data = '0;
