@@ -194,7 +194,7 @@ handoff-partition: $(partition_final_OUTPUT) $(partition_GDS) $(partition_VIEWS)
 # runs even after a miss, then the own checks, and the target fails if any did.
 SIGNOFF_PARTITION_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 4
-OWN_CHECKS := check-latency check-tag-wrap check-reset-x equiv-partition equiv-top \
+OWN_CHECKS := check-latency check-tag-wrap check-reset-x check-apb-reset equiv-partition equiv-top \
   check-scan-shift-partition check-scan-shift-top check-cell-mix \
   check-floorplan-final-partition check-floorplan-final-top check-flat
 .PHONY: signoff signoff-partition signoff-top own-checks
@@ -368,6 +368,11 @@ check-reset-x:
 	tests/reset_x/run.sh
 	@if tests/reset_x/run.sh +reset_cycles=0 > /dev/null; then echo "reset check passed a run without reset"; exit 1; fi
 	@echo "reset check fails without reset, as it must"
+
+# The APB slave with one flop held at the first pclk edge after rst_n falls.
+.PHONY: check-apb-reset
+check-apb-reset:
+	tests/apb_reset/run.sh
 
 # SCAN SHIFT
 # Each level's netlist is written from its stitched database, the final one
@@ -579,7 +584,7 @@ check-floorplan-final-faults:
 
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one, so that one failure does not hide the rest.
-CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x \
+CI_STEPS := bench-signoff check-latency check-tag-wrap check-reset-x check-apb-reset \
   synth-partition place-partition check-floorplan-partition check-floorplan-faults early-partition \
   cts-partition route-partition eco-partition final-partition views-partition \
   synth-top place-top check-floorplan-top early-top \

@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=reset_main",
       "+test=reset_apb",
+      "+test=reset_cut",
       "+test=registers",
       "+test=random",
       "+test=limits",

@@ -849,10 +849,19 @@ module vsu_tb;
   // tag comes back to the value of draw 0 at draw 8192. The marked triangle is sent in
   // draw 0 and again from draw 8192 on, and the draws between reuse three other indices,
   // so the entries written in draw 0 stay in the table with the tag that matches again.
+  // Every partition closes a batch a draw, so all eight tags enter their upper half at
+  // the end of draw 4095 and wrap at the end of draw 8191. Each of these two draws, and
+  // draw 1 for comparison, is sent alone into an idle unit, and a burst into bins 6 and 7
+  // follows it at once, during which in_ready must stay high, because the table sweep
+  // holds no probe. The end-flagged triangle of the draw after each, and draw 0, is sent
+  // once the stream has carried every flagged batch before it, and its header in bin 5
+  // must come no later after its transfer than that of draw 0.
   task automatic test_tag_wrap();
     int unsigned draws = 8200;
     int unsigned marked [3];
     int unsigned filler [3];
+    int unsigned reference = 0;
+    int unsigned latency;
     void'($value$plusargs("draws=%d", draws));
     deadline = 64'(draws) * 100 + 20000;
     foreach (marked[k]) marked[k] = fresh_index();
@@ -863,9 +872,85 @@ module vsu_tb;
       int unsigned a = use_marked ? marked[0] : filler[0];
       int unsigned b = use_marked ? marked[1] : filler[1];
       int unsigned c = use_marked ? marked[2] : filler[2];
-      send_beat(triangle_in_bin(5, a, b, c, 1), empty_slot());
+      if (d == 1 || d == 4095 || d == 8191) begin
+        wait_stream_idle();
+        send_beat(triangle_in_bin(5, a, b, c, 1), empty_slot());
+        wait_sent();
+        side_burst(d);
+      end else if (d == 0 || d == 2 || d == 4096 || d == 8192) begin
+        header_latency(triangle_in_bin(5, a, b, c, 1), 5, latency);
+        if (d == 0)
+          reference = latency;
+        else if (latency > reference)
+          fail($sformatf("draw %0d took %0d cycles from its transfer to its header, draw 0 in an idle unit %0d",
+                         d, latency, reference));
+        $display("tag wrap: draw %0d header %0d cycles after its transfer", d, latency);
+      end else begin
+        send_beat(triangle_in_bin(5, a, b, c, 1), empty_slot());
+      end
     end
     end_test();
+  endtask
+
+  // 100 beats, every second one with a triangle for bin 6 and one for bin 7 from 64
+  // indices a bin, and no end. The bins come after bin 5 in the order of a draw's
+  // batches, so they leave its header where it was.
+  task automatic side_burst(input int unsigned after);
+    int unsigned beats = 100;
+    int unsigned pool [2][$];
+    for (int k = 0; k < 2; k++) begin
+      int unsigned base = fresh_index() & 32'hFFFF_FF00;
+      for (int i = 0; i < 64; i++)
+        pool[k].push_back(base + i);
+    end
+    rate_span = 0;
+    rate_valid = 0;
+    rate_low = 0;
+    rate_left = beats;
+    for (int n = 0; n < beats; n++) begin
+      if (n % 2 == 0)
+        send_beat(triangle_in_bin(6, pool[0][n % 64], pool[0][(n + 21) % 64], pool[0][(n + 43) % 64]),
+                  triangle_in_bin(7, pool[1][n % 64], pool[1][(n + 21) % 64], pool[1][(n + 43) % 64]));
+      else
+        send_beat(empty_slot(), empty_slot());
+    end
+    while (rate_left != 0)
+      @(posedge clk);
+    $display("tag wrap: burst after draw %0d, %0d beats in %0d cycles, in_ready low in %0d", after, beats, rate_span, rate_low);
+    if (rate_low != 0 || rate_valid != beats || rate_span != beats)
+      fail($sformatf("burst after draw %0d: in_ready low in %0d of %0d cycles", after, rate_low, rate_span));
+  endtask
+
+  // Every end accepted so far has its eight flagged batches out
+  task automatic wait_stream_idle();
+    wait_sent();
+    while (model.flagged_batches != 8 * model.draws_in || batch_beats.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // Sends one beat once the stream has carried every flagged batch before it, and counts
+  // the edges from its transfer to the first header of the bin's next batch.
+  task automatic header_latency(input logic [191:0] slot, input int unsigned bin, output int unsigned latency);
+    bit header_next = 1;
+    wait_stream_idle();
+    send_beat(slot, empty_slot());
+    do
+      @(posedge clk);
+    while (!(in_valid && in_ready));
+    latency = 0;
+    while (1) begin
+      @(posedge clk);
+      latency++;
+      if (out_valid && out_ready) begin
+        if (header_next && out_data[2:0] == bin)
+          break;
+        header_next = out_last;
+      end
+      if (latency > 1000) begin
+        fail($sformatf("no header of bin %0d within 1000 cycles", bin));
+        break;
+      end
+    end
   endtask
 
   // BACK-PRESSURE AND FULL BUFFERS
@@ -1750,7 +1835,7 @@ module vsu_tb;
     #5.0;
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    // The APB side may take 3 pclk cycles to see the release, so this access may end with
+    // The APB side may take 5 pclk cycles to see the release, so this access may end with
     // pslverr. It must never return the value from before the reset.
     apb_access(0, ADDR_SPLIT_X0, 32'h0, read_data, error, cut);
     if (error ? read_data != 0 : read_data[15:0] != 16'd1024)
@@ -1775,9 +1860,97 @@ module vsu_tb;
     repeat (5) @(posedge pclk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    repeat (4) @(posedge pclk);
+    repeat (5) @(posedge pclk);
     apb_expect(ADDR_SPLIT_X1, 32'hFFFF_FFFF, 2048);
     random_traffic(800, 1);
+    end_test();
+  endtask
+
+  // ACCESSES CUT BY THE MAIN RESET
+  // A read of ID in an idle unit, cut by a fall of rst_n that moves through the access
+  // in 2 ns steps (+step_ns) from the start of the setup phase to past its completion.
+  // The APB side sees the fall two or three edges late, so a read that completes at one
+  // of the first four pclk edges after the fall may complete normally. Later it must
+  // end with pslverr. Each step is released once the reset has lasted four pclk cycles
+  // and the slave has been idle for three, and the first read after the release then
+  // waits five pclk cycles, the longest the APB side takes to see it.
+  task automatic test_reset_cut();
+    logic [31:0] id_value = {24'h5653_01, 8'(probe_lanes)};
+    logic [31:0] read_data;
+    logic [31:0] completed;
+    bit error;
+    bit cut;
+    real step_ns = 2.0;
+    int unsigned steps;
+    int unsigned normal = 0;
+    int unsigned errors_seen = 0;
+    int unsigned after = 0;
+    string failed_steps = "";
+    void'($value$plusargs("step_ns=%f", step_ns));
+    steps = int'($ceil(62.0 / step_ns));
+    deadline = 64'(steps) * 420 + 5000;
+
+    for (int unsigned step = 0; step < steps; step++) begin
+      real offset = 0.5 + step * step_ns;
+      int unsigned errors_before = errors;
+      realtime fell_at;
+      int edges;
+
+      fork
+        apb_access(0, ADDR_ID, 32'h0, read_data, error, cut);
+        begin
+          @(posedge pclk);
+          #(offset);
+          rst_n = 1'b0;
+          fell_at = $realtime;
+        end
+      join
+      completed = error ? 32'h0 : read_data;
+
+      // Edges from the fall up to the completing one, none for a fall after the access
+      edges = (apb_done_at > fell_at) ? int'($floor((apb_done_at - fell_at) / 10.0)) + 1 : 0;
+      if (edges == 0)
+        after++;
+      else if (error)
+        errors_seen++;
+      else
+        normal++;
+      if (error && read_data !== 32'h0)
+        fail($sformatf("cut at %0.1f ns: pslverr with prdata %h", offset, read_data));
+      if (!error && read_data !== id_value)
+        fail($sformatf("cut at %0.1f ns: ID read %h without pslverr, %h expected", offset, read_data, id_value));
+      if (!error && edges > 4)
+        fail($sformatf("cut at %0.1f ns: read completed normally %0d pclk edges after rst_n fell", offset, edges));
+
+      // Idle cycles after the access
+      repeat (3) begin
+        @(posedge pclk);
+        if (prdata !== completed)
+          fail($sformatf("cut at %0.1f ns: prdata %h between accesses after a read that completed with pslverr %0d and %h",
+                         offset, prdata, error, completed));
+      end
+
+      while ($realtime - fell_at < 40.0)
+        @(posedge pclk);
+      #5.0;
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      fork
+        while (!in_ready)
+          @(posedge clk);
+        repeat (5) @(posedge pclk);
+      join
+      apb_access(0, ADDR_ID, 32'h0, read_data, error, cut);
+      if (error || cut || read_data !== id_value)
+        fail($sformatf("cut at %0.1f ns: first read after the release gave %h, pslverr %0d, cut %0d",
+                       offset, read_data, error, cut));
+      if (errors != errors_before)
+        failed_steps = {failed_steps, $sformatf(" %0.1f", offset)};
+    end
+    $display("reset cut: %0d steps, %0d reads completed normally, %0d with pslverr, %0d before the fall",
+             steps, normal, errors_seen, after);
+    if (failed_steps != "")
+      $display("reset cut: failed with the fall at (ns after the setup edge)%s", failed_steps);
     end_test();
   endtask
 
@@ -1788,6 +1961,7 @@ module vsu_tb;
     logic [31:0] read_data;
     bit error;
     bit cut;
+    realtime fell_at;
     deadline = 150000;
     write_splits(1000, 2000, 3000, 1000);
     apb_write(ADDR_CTRL, 1);
@@ -1810,17 +1984,20 @@ module vsu_tb;
         @(posedge pclk);
         #3.0;
         presetn = 1'b0;
+        fell_at = $realtime;
       end
     join
     if (!cut && read_data[15:0] != 16'd2000)
       fail($sformatf("read completed across presetn with SPLIT_X1 %h", read_data));
 
-    // The slave stays silent while presetn is low
+    // The slave stays silent while presetn is low. pready falls with the pin, and the
+    // slave's flops take the reset through two stages, so prdata may keep the last read
+    // up to the third pclk edge after the fall.
     repeat (6) begin
       @(posedge pclk);
       if (pready)
         fail("pready high while presetn is low");
-      if (prdata !== 32'h0)
+      if (prdata !== 32'h0 && $realtime - fell_at > 30.0)
         fail($sformatf("prdata %h while presetn is low", prdata));
     end
     #2.7;
@@ -1850,6 +2027,7 @@ module vsu_tb;
       "workload": test_workload();
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
+      "reset_cut": test_reset_cut();
       "registers": test_registers();
       "random": test_random();
       "limits": test_limits();

@@ -166,6 +166,73 @@ module vsu_latency_tb;
     repeat (24) @(posedge clk);
   endtask
 
+  // AFTER RESET
+  // rst_n falls and rises again with a lone triangle waiting at the input from the
+  // release on, so it is transferred at the first edge with in_ready high. Its box
+  // covers every bin and it ends its draw, so every partition writes it, and the
+  // latency is the worst of the eight.
+  int unsigned reset_measured = 0;
+
+  task automatic measure_after_reset(input string banks, input int unsigned a, input int unsigned b,
+                                     input int unsigned c);
+    logic [191:0] slot = '0;
+    longint unsigned release_cycle;
+    int unsigned latency [8];
+    int unsigned slowest = 0;
+    int unsigned slowest_partition = 0;
+    slot[95:0] = {c, b, a};
+    slot[159:96] = {16'd65535, 16'd65535, 16'd0, 16'd0};
+    slot[161:160] = 2'b11;
+
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (80) @(posedge clk);
+    written = '{default: 0};
+    transferred = 0;
+    in_data <= {192'h0, slot};
+    #(period_ns * 0.3);
+    release_cycle = cycle;
+    rst_n = 1'b1;
+    in_valid <= 1'b1;
+
+    while (!transferred && cycle - release_cycle < 400)
+      @(posedge clk);
+    if (!transferred) begin
+      $display("LATENCY FAIL: after reset, no transfer within 400 cycles of the release");
+      failures++;
+      return;
+    end
+    while (written != '{default: 1} && cycle - transfer_cycle < 200)
+      @(posedge clk);
+    for (int k = 0; k < 8; k++) begin
+      if (!written[k]) begin
+        $display("LATENCY FAIL: after reset, partition %0d never wrote triangle (%h, %h, %h)", k, a, b, c);
+        failures++;
+        continue;
+      end
+      latency[k] = write_cycle[k] - transfer_cycle;
+      if (latency[k] > slowest) begin
+        slowest = latency[k];
+        slowest_partition = k;
+      end
+    end
+    $display("LATENCY after reset, indices in %s: transfer at edge %0d after the release, worst %0d cycles (partition %0d), partitions %0d %0d %0d %0d %0d %0d %0d %0d",
+             banks, transfer_cycle - release_cycle, slowest, slowest_partition,
+             latency[0], latency[1], latency[2], latency[3], latency[4], latency[5], latency[6], latency[7]);
+    reset_measured++;
+    if (slowest > worst) begin
+      worst = slowest;
+      worst_partition = slowest_partition;
+    end
+    if (slowest > limit) begin
+      $display("LATENCY FAIL: after reset, triangle (%h, %h, %h) took %0d cycles in partition %0d, limit %0d",
+               a, b, c, slowest, slowest_partition, limit);
+      failures++;
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
   initial begin
     int unsigned triples = 40;
     void'($value$plusargs("limit=%d", limit));
@@ -186,11 +253,19 @@ module vsu_latency_tb;
         measure(bin, a, b, c);
       end
 
+    // The bank is the low index bits with the top one flipped by the parity of the bits
+    // above them. With four or eight banks, base, base+1 and base+2 fall in three banks,
+    // and base, base+24 and base+40 (two more upper bits each) in one.
+    measure_after_reset("three banks", 32'h0123_4500, 32'h0123_4501, 32'h0123_4502);
+    measure_after_reset("two banks", 32'h0234_5600, 32'h0234_5618, 32'h0234_5601);
+    measure_after_reset("one bank", 32'h0345_6700, 32'h0345_6718, 32'h0345_6728);
+
     for (int l = 0; l < 32; l++)
       if (histogram[l] != 0)
         $display("LATENCY histogram %0d cycles: %0d triangles", l, histogram[l]);
-    $display("LATENCY worst %0d cycles (partition %0d) over %0d triangles, limit %0d", worst, worst_partition, measured, limit);
-    if (failures == 0 && measured == 8 * triples)
+    $display("LATENCY worst %0d cycles (partition %0d) over %0d triangles, limit %0d", worst, worst_partition,
+             measured + reset_measured, limit);
+    if (failures == 0 && measured == 8 * triples && reset_measured == 3)
       $display("LATENCY PASS");
     else
       $display("LATENCY FAIL: %0d failures", failures);

@@ -1,5 +1,5 @@
 #!/bin/sh
-# The tag-wrap run of the testbench takes about 640,000 cycles, far beyond the
+# The tag-wrap run of the testbench takes about 790,000 cycles, far beyond the
 # sign-off bench's time budget, so it runs here in the four-state simulator.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,7 +14,7 @@ if [ ! -x "$simulate" ]; then
 fi
 
 log="$work/tag_wrap.log"
-"$simulate" tb/vsu_tb.f vsu_tb +test=tag_wrap "$@" > "$log" 2>&1
+"$simulate" "${TAG_WRAP_FILES:-tb/vsu_tb.f}" vsu_tb +test=tag_wrap "$@" > "$log" 2>&1
 status=$?
 tail -3 "$log"
 if [ $status -ne 0 ] || [ "$(grep -v '^\s*$' "$log" | grep -c '^BENCH PASS$')" -ne 1 ] || grep -q 'BENCH FAIL' "$log"; then
