@@ -34,6 +34,11 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# The kit's Liberty sets no fanout limit, so the design sets its own, which
+# repair in placement and after the tree keeps to. The partition's is 64, twice
+# the top's: at 32 its placement lost 34 ps on global routes and detailed routing
+# left shorts at a table bank's pins (runs/partition_fanout_limit.rst).
+set_max_fanout 64 [current_design]
 
 # BOUNDARY PORTS
 # Every port is registered at its pin on both sides of the boundary. The top's
