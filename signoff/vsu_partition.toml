@@ -61,8 +61,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chain is stitched by location after the first global placement, and scan_en holds every scan flop and clock gate in functional mode at 0"
-
-# REGISTER NAMES
-[[retimed]]
-registers = ["u_probe_side.u_allocator.flight_*", "u_probe_side.u_allocator.recent_slot*", "u_probe_side.u_probe_window.slot_leader*", "u_probe_side.u_probe_window.pair_index*"]
-reason = "these unpacked arrays of vectors keep their registers, but synthesis names them per element and bit in a way that the RTL check's flattening does not pair, so 791 RTL and 735 netlist registers found no partner in an earlier run; the equivalence check (make equiv-partition) proves the final netlist equal to the RTL with every one of them"
