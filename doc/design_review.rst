@@ -2,11 +2,11 @@
 Design review
 =============
 
-The plan was read against the statement of work before design work began, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed. Nine faults (R1 to R9) came out of that reading, and a second reading of the corrected plan found R10. Every one of these is fixed in the plan and in the interface specification. Placement found R11, and a reading of the design after that fix found R12 to R14.
+The plan was read against the statement of work before design work began, with only the requirements and the plan to hand. Concrete cases were worked through it and its budgets recomputed. Nine faults (R1 to R9) came out of that reading, and a second reading of the corrected plan found R10. Every one of these is fixed in the plan and in the interface specification. Placement found R11, and a reading of the design after that fix found R12 to R14. Later readings of the design found R15 and R16.
 
 The review was made at the planned 6 lanes, and its cases keep those figures. The design is now built at 3 lanes (runs/probe_lanes.rst).
 
-The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator on the RTL of commit 50f19e8, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
+The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator and in Verilator on the RTL of commit cf6e9d4, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
 
 .. list-table:: Runs and results
    :header-rows: 1
@@ -30,6 +30,12 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - ``+test=reset_main``, ``+test=reset_apb``
      - each reset in mid-traffic with a register access under way
      - passes
+   * - ``+test=reset_cut``
+     - reads of ``ID`` cut by a fall of ``rst_n`` at 2 ns steps through the access, with ``pslverr`` and ``prdata`` checked at completion and on the idle cycles after, and a read after each release
+     - passes (fails on the RTL of commit 4c03c09 with the fall 50 to 60 ns into the access)
+   * - ``tests/apb_reset/run.sh``
+     - an access cut by ``rst_n`` with the slave's request or state held at its old value over the first ``pclk`` edge after the fall, at the wait and at the idle edge, then the accesses after the release
+     - passes (the request held in the wait state hangs the RTL of commit 4c03c09; the other three holds pass on both)
    * - ``+test=random``
      - random boxes and indices with ends of draw, input gaps and back-pressure
      - passes
@@ -38,13 +44,13 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
      - passes
    * - ``+test=inserts``
      - in every bin, a batch filled to the triangle limit and closed by a triangle of three earlier hits, whose repeat after a pause must hit all three rewritten entries, then fresh triangles repeated after 0 to 15 idle beats, each repeat all hits or all misses
-     - passes in Verilator (the sign-off command's bench check) on the RTL of commit 1435b6f
-   * - ``tests/tag_wrap/run.sh`` (``+test=tag_wrap``)
-     - 8,200 one-triangle draws in bin 5, so its tag wraps and an old entry matches again
      - passes
+   * - ``tests/tag_wrap/run.sh`` (``+test=tag_wrap``)
+     - 8,200 one-triangle draws in bin 5, so its tag wraps and an old entry matches again, with a 100-beat burst into bins 6 and 7 right behind draws 1, 4095 and 8191 that must keep ``in_ready`` high
+     - passes (the burst behind the wrap saw ``in_ready`` low for 36 cycles on the RTL of commit 4c03c09)
    * - ``tests/latency/run.sh``
-     - one triangle at a time into each partition, 40 index triples each
-     - passes, worst 12 cycles against 12
+     - one triangle at a time into each partition, 40 index triples each, and a triangle to all eight bins at the first ready edge after ``rst_n`` in one, two and three banks
+     - passes, worst 12 cycles against 12 (69 to 71 cycles after reset on the RTL of commit 4c03c09)
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +69,7 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - R2
      - Batch N holds 509 vertices and (a,b,c), (b,c,d) all miss in one window. The second triangle opens N+1 but keeps the merged slots 510 and 511 of batch N. A triangle whose probes split over two cycles straddles two batches. A probe issued as the tag wraps matches an entry 8192 batches old.
      - high
-     - Whole triangles are allocated after their last probe returns. Probes carry the tag of their issue. The closing triangle and every later one in flight are all misses in the new batch and rewrite their entries. No probe issues during a table clear, and results across it are misses.
+     - Whole triangles are allocated after their last probe returns. Probes carry the tag of their issue. The closing triangle and every later one in flight are all misses in the new batch and rewrite their entries. The table is cleared after reset before any probe issues, and swept beside the probes each time the tag enters the other half of its range, so no entry survives until its tag comes round (R15).
      - ``+test=limits`` (closes on each limit with triangle pairs straddling the close, indices chosen to share a bank so probes split over cycles) and ``tests/tag_wrap/run.sh`` (a tag wrap with an old matching entry), with the checker asserting every slot below V
    * - R3
      - Buffer A holds a closed batch that waits for the merger and buffer B reaches 512 triangles. Triangle 513 closes B at allocation, but the five behind it are already past the FIFO and overwrite batch N or are lost.
@@ -125,3 +131,13 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
      - low
      - A phase with ``in_valid`` high for 2,000 beats and one idle cycle of the source, in which ``in_ready`` must stay high throughout. The traffic stays far below every partition's credit loop, because the credit return delay cannot be seen at the ports, so the phase checks a sufficient condition rather than the exact one.
      - ``+test=registers`` (full-rate phase, then ``INPUT_STALLS`` reads 0)
+   * - R15
+     - ``rst_n`` is released and ``in_ready`` rises at the fourth ``clk`` edge. A lone triangle to all eight bins, with the end bit and its indices in three banks, is transferred at that edge. No probe issues during the 64-cycle table clear that follows each partition's release, so its first header leaves 91 cycles after the transfer, against 32 for the same triangle in an idle unit: a latency of about 69 cycles to the triangle-buffer write against the limit of 12. A triangle right behind a tag wrap waits for that clear in the same way.
+     - medium
+     - ``in_ready`` stays low after reset until the clear is over (it rises at the 63rd edge). The clear at a tag wrap is replaced by a sweep each time the tag enters the other half of its range, which clears every entry over 64 cycles while probes go on and drops any write-back it meets.
+     - ``tests/latency/run.sh`` (a triangle at the first ready edge after ``rst_n``) and ``tests/tag_wrap/run.sh`` (a burst right behind the tag wrap and the half crossing that must keep ``in_ready`` high). The run's header latency of a lone triangle after the wrap is the same on both RTLs, because the stream takes longer than the clear.
+   * - R16
+     - The APB slave raises its request for a read, and 0.6 ns later ``rst_n`` falls. The reset synchronizer's output falls at once, between ``pclk`` edges, and reaches the slave's state and request through different cones. At the next edge the state takes the error response while the request keeps its old value 1, or a flop goes metastable. The access ends with ``pslverr``, the request stays high for good, and the ``clk`` side, which waits to see it low after its reset, never answers again. In a read cut in its last cycle, gates force ``prdata`` to zero for the completing cycle only, and the read data shows on the idle cycles after it.
+     - high
+     - The slave's flip-flops take both of its reset views through a two-stage synchronizer, and ``pslverr`` and ``prdata`` come from registers alone. An access that completes within four ``pclk`` edges of the fall can complete normally, with data that the register held.
+     - ``tests/apb_reset/run.sh`` (the request or the state held at its old value over the edge after the fall, then the accesses after the release) and ``+test=reset_cut`` (reads cut by ``rst_n`` through the whole access, with ``prdata`` checked on the idle cycles after)

@@ -42,11 +42,11 @@ Clocks and resets
 
 The unit has two clock domains. ``clk`` (741 ps) runs the data path, the configuration registers and the counters. ``pclk`` (10 ns, asynchronous to ``clk``) runs only the APB slave. In shift mode (``scan_en`` high) both clocks run at 10 ns.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low. Each is asserted asynchronously and released synchronously by a two-stage synchronizer in its own domain, whose output is forced inactive while ``scan_en`` is high. A third synchronizer of the same kind brings ``rst_n`` into the ``pclk`` domain for the APB slave. All other flip-flops reset synchronously.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low. Each is asserted asynchronously and released synchronously by a two-stage synchronizer in its own domain, whose output is forced inactive while ``scan_en`` is high. A third synchronizer of the same kind brings ``rst_n`` into the ``pclk`` domain for the APB slave, and a fourth, beside the ``out_*`` pins, gates ``out_valid``. All other flip-flops reset synchronously. A synchronizer's output falls as soon as its pin does, between clock edges, so the APB slave's flip-flops take both of its reset views through two more stages, and only ``pready`` takes the APB reset directly.
 
 Only the gates on ``in_ready`` and ``out_valid`` take the main synchronizer's output directly. Every region of the spine takes it through a reset register of its own, so the top's logic enters and leaves reset one cycle after the synchronizer. Each partition's ``rst_n`` comes from its column's reset register through one more register, and the partition registers it again at its pin. A partition's logic therefore enters and leaves reset three cycles after the synchronizer, two cycles after the top's logic.
 
-We assume that ``clk`` runs whenever ``pclk`` runs. ``rst_n`` must be held low for at least four ``pclk`` cycles, so that the APB side sees every reset of the main domain, and ``presetn`` for at least two ``pclk`` cycles.
+We assume that ``clk`` runs whenever ``pclk`` runs. In functional mode the ``clk`` period is at most a sixth of the ``pclk`` period (741 ps against 10 ns). ``rst_n`` must be held low for at least four ``pclk`` cycles, so that the APB side sees every reset of the main domain, and ``presetn`` for at least two ``pclk`` cycles.
 
 Top ports
 =========
@@ -163,7 +163,7 @@ All ports are on the south edge (data and clock) or the west edge (APB, scan, ``
      -
      - chain outputs
 
-Both wide ports are valid/ready ports in the usual sense. A transfer happens at a ``clk`` edge where valid and ready are both high. The unit holds ``out_valid``, ``out_data`` and ``out_last`` steady from the cycle ``out_valid`` rises until the beat is taken. ``in_ready`` may fall without a transfer and does not depend on ``in_valid`` in the same cycle.
+Both wide ports are valid/ready ports in the usual sense. A transfer happens at a ``clk`` edge where valid and ready are both high. The unit holds ``out_valid``, ``out_data`` and ``out_last`` steady from the cycle ``out_valid`` rises until the beat is taken. The source holds ``in_valid`` and ``in_data`` steady from the cycle ``in_valid`` rises until the transfer. ``in_ready`` may fall without a transfer and does not depend on ``in_valid`` in the same cycle.
 
 In the RTL, ``scan_in[k]`` goes to ``u_part_k.scan_in`` and ``u_part_k.scan_out`` to ``scan_out[k]`` for k from 0 to 7, and ``scan_out[8]`` and the partitions' own ``scan_out`` are tied low. Scan insertion builds the nine chains, stitched by location after global placement, and replaces these ties. Chain k runs through a top segment and partition k. Chain 8 holds the ``pclk`` flip-flops. The scan ports are timed only in shift (5 ns budgets) and are false paths in func.
 
@@ -350,7 +350,7 @@ The rules that a checker can rely on are:
 * Batches of one bin come out in order, and triangles within them in submission order.
 * A vertex may appear more than once in a batch. A hash collision overwrites a table entry, a bank takes only one table write a cycle, and a probe sees an insert only if it is written no later than one cycle after the probe's read. In each case the table misses a vertex that the batch already holds, and the duplicate costs bandwidth only.
 
-The batch number of a bin counts closed batches from 0 after ``rst_n``, header-only batches included, and wraps at 2^16. The tag counts batches in the partition and wraps at 2^13. At a tag wrap, and after reset, the table is cleared, which takes 64 cycles. No probe issues during a clear, and results in flight across it count as misses.
+The batch number of a bin counts closed batches from 0 after ``rst_n``, header-only batches included, and wraps at 2^16. The tag counts batches in the partition and wraps at 2^13. After reset the table is cleared, which takes 64 cycles, and no probe issues during that clear. Each time the tag enters the other half of its range (at 4096 and at the wrap to 0) the table is swept: every entry is cleared over 64 cycles while probes go on. A write-back that meets the sweep in its bank is dropped, so the vertex can come again later as a duplicate. No entry therefore lives to see its own tag come round.
 
 End of draw
 -----------
@@ -410,7 +410,7 @@ Registers
 
 The port is APB3, so it has no ``pprot`` or ``pstrb``. The slave lives in the ``pclk`` domain. The registers and counters live in the ``clk`` domain with the logic they control. An access is passed to the ``clk`` side by a four-phase request and acknowledge handshake, and ``pready`` stays low until the ``clk`` side has done it.
 
-Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` rises within 10 ``pclk`` cycles of the first cycle of the access phase. The bound includes the return to idle of the handshake before it and up to three ``clk`` cycles that the ``clk`` side waits for a counter carry (see below). It also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below, and ``prdata`` is zero whenever ``pslverr`` is high. Between accesses ``prdata`` holds the read data of the last access to complete (zero after a write), and ``presetn`` sets it to zero. A read ignores ``pwdata``. Unmapped addresses read 0 and ignore writes, without error. Address bits 1:0 are ignored. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
+Every access has at least one wait state. With the APB domain out of reset and ``clk`` at 741 ps, ``pready`` is high in one of the first ten cycles of the access phase. The bound includes the return to idle of the handshake before it and up to three ``clk`` cycles that the ``clk`` side waits for a counter carry (see below). It also holds for an access answered with ``pslverr``. ``pslverr`` is low except in the cases under reset below, and ``prdata`` is zero whenever ``pslverr`` is high. Between accesses ``prdata`` holds the read data of the last access to complete (zero after a write), and ``presetn`` sets it to zero. A read ignores ``pwdata``. Unmapped addresses read 0 and ignore writes, without error. Address bits 1:0 are ignored. A write to a read-only register is ignored without error. A read returns the value at the moment the ``clk`` side performs it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -489,9 +489,9 @@ Every access has at least one wait state. With the APB domain out of reset and `
 
 Counters are 32 bits wide and wrap. Each is held in four 8-bit segments, and a segment takes the carry of the one below it a cycle late. The ``clk`` side performs an access only in a cycle with no carry pending, so a read never sees a torn value. Upper bits of the split registers read 0.
 
-A counter sees its events a few cycles late. It counts an event at ``in_*`` or ``out_*`` one or two cycles after the transfer, and an ``evt_close`` or ``evt_stall`` pulse five cycles after the partition drives it. ``COUNTER_CLEAR`` clears the counters one cycle after the write is performed, and an event that reaches a counter in that cycle is lost. An event within a few cycles of the clear can therefore fall on either side of it or be lost. Software clears the counters with the unit idle. After ``rst_n`` rises, ``INPUT_STALLS`` counts from about the fourth ``clk`` edge on, so it can read a few cycles less than a count of stall cycles taken at the pins from the rise of ``rst_n``.
+A counter sees its events a few cycles late. It counts an event at ``in_*`` or ``out_*`` one or two cycles after the transfer, and an ``evt_close`` or ``evt_stall`` pulse five cycles after the partition drives it. ``COUNTER_CLEAR`` clears the counters one cycle after the write is performed, and an event that reaches a counter in that cycle is lost. An event within a few cycles of the clear can therefore fall on either side of it or be lost. Software clears the counters with the unit idle. The unit is idle once the writer has taken the eighth flagged batch of the last end of draw and no pair has been offered since. After ``rst_n`` rises, ``INPUT_STALLS`` counts the stall cycles from the one that ends at the fourth ``clk`` edge, so it reads three cycles less than a count taken at the pins from the rise of ``rst_n`` while ``in_valid`` is high.
 
-A split register written while triangles are in flight takes effect from some later beat, because the input stage compares against its own registered copy. Each beat is binned with either the old or the new value of each split. Software writes the splits between draws with the unit idle.
+A split register written while triangles are in flight takes effect from one beat on, no later than the first beat accepted after the write completes, because the input stage compares against its own registered copy. Each beat is binned with either the old or the new value of each split. Software writes the splits between draws with the unit idle.
 
 Memories
 ========
@@ -605,8 +605,8 @@ Where requests meet
      - Round-robin decides, subject to the end-of-draw rule.
    * - A split write during traffic
      - Order free, as described under Registers.
-   * - Probes waiting during a table clear
-     - They issue after the clear. Results that were in flight across it count as misses.
+   * - A probe while the table is swept
+     - It issues, reads and compares as usual. A write-back that meets the sweep in its bank is dropped, and the vertex may later come again as a duplicate.
    * - An APB access while the previous handshake returns to idle
      - It waits with ``pready`` low until the acknowledge of the previous access has fallen.
    * - A ``drn_credit`` sampled in the same cycle as ``drn_grant``
@@ -614,7 +614,7 @@ Where requests meet
    * - A ``drn_credit`` with no drain active
      - Dropped. The top sends such credits after the last beat has left the partition, until it has counted that beat, and takes them back into its pool.
    * - An APB access during or in the first cycles after a main-domain reset
-     - ``pslverr`` during the reset, and either ``pslverr`` or normal completion (never a value from before the reset) in the first 3 ``pclk`` cycles after it, as described under Resets of one domain.
+     - Normal completion if it completes at one of the first four ``pclk`` edges after ``rst_n`` falls, ``pslverr`` if it completes later during the reset, and either ``pslverr`` or normal completion (never a value from before the reset) in the first 5 ``pclk`` cycles after the release, as described under Resets of one domain.
    * - An APB access during or right after an APB-domain reset
      - Cut by the reset (``pready`` low), then completed normally by the first access after the release.
 
@@ -623,16 +623,18 @@ Resets of one domain
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready`` and ``out_valid`` are forced low by the main domain's synchronized reset and ``pready`` by the APB domain's, from the moment the reset pin falls. This is the one case in which ``out_valid`` falls without a transfer, and the writer must drop a batch cut this way.
 
-``rst_n`` alone returns the configuration registers and counters to their reset values and empties the top's data path and every partition. Triangles accepted before the reset and batches not fully sent are lost, and a batch cut in the middle is not completed on the stream. After release ``in_ready`` rises at about the fourth ``clk`` edge, the credit counters are full, the tables are cleared (64 cycles from the partition's own release, during which ``in_ready`` can fall once the FIFOs fill) and buffer 0 is open. The APB side keeps running. An access while the main domain is in reset, or one that it enters during the access, completes with ``pslverr`` high and ``prdata`` zero, and a write cut this way leaves the register at its reset value. After ``rst_n`` rises, the APB side can take up to 3 ``pclk`` cycles to see the release. An access that starts within that window completes either with ``pslverr`` or normally, and a normal read returns the reset value or a value written since. It never returns a value from before the reset. The ``clk`` side ignores a request that was already raised when it left reset until it has seen the request low once.
+``rst_n`` alone returns the configuration registers and counters to their reset values and empties the top's data path and every partition. Triangles accepted before the reset and batches not fully sent are lost, and a batch cut in the middle is not completed on the stream. After release the tables are cleared, which takes 64 cycles from the partition's own release, and ``in_ready`` stays low until the clear is over. It rises at the 63rd ``clk`` edge after ``rst_n`` rises, so that a triangle transferred at the next edge sees the latency of an idle unit. The credit counters are then full and buffer 0 is open.
 
-``presetn`` alone returns the APB slave and its half of the handshake to idle. An access cut by it must be issued again, and it may or may not have taken effect. The registers and counters keep their values, and the data path runs on. The first access after the release completes normally.
+The APB side keeps running. It sees a fall of ``rst_n`` two or three ``pclk`` edges later, through a synchronizer. An access that completes at one of the first four ``pclk`` edges after ``rst_n`` falls can therefore complete normally. A read then returns the value that the register held before the reset, and a write takes effect and is undone by the reset. An access that completes later while the main domain is in reset completes with ``pslverr`` high and ``prdata`` zero, and ``prdata`` stays zero until the next access completes. A write that completes with ``pslverr`` has no effect. After ``rst_n`` rises, the APB side can take up to 5 ``pclk`` cycles to see the release. An access that starts within that window completes either with ``pslverr`` or normally, and a normal read returns the reset value or a value written since. It never returns a value from before the reset. The ``clk`` side ignores a request that was already raised when it left reset until it has seen the request low once.
+
+``presetn`` alone returns the APB slave and its half of the handshake to idle. ``pready`` is low from the moment ``presetn`` falls, and the slave's flip-flops follow two ``pclk`` edges later. An access cut by it must be issued again, and it may or may not have taken effect. The registers and counters keep their values, and the data path runs on. The first access after the release completes normally.
 
 Both resets together act as both of the above.
 
 Latency and throughput
 ======================
 
-Latency is counted from the ``clk`` edge at which a triangle is transferred at ``in_*`` to the edge at which its triangle-buffer word is written in its partition. For one triangle entering an idle unit (FIFOs empty, no clear, a fill buffer open) it is 10 cycles when its three probes fall in three banks, 11 when two of them share a bank and 12 when all three land in one bank. The specification's limit is 12, so the last case meets it with no margin. Two triangles of one beat competing for a bank count as contention and are outside the figure. The latency check (``tests/latency/run.sh``) sends one triangle at a time into each partition, 40 index triples a partition chosen so that some fall in one bank, some in two and some spread, and fails on any latency above 12.
+Latency is counted from the ``clk`` edge at which a triangle is transferred at ``in_*`` to the edge at which its triangle-buffer word is written in its partition. For one triangle entering an idle unit (FIFOs empty, a fill buffer open) it is 10 cycles when its three probes fall in three banks, 11 when two of them share a bank and 12 when all three land in one bank. The specification's limit is 12, so the last case meets it with no margin. Two triangles of one beat competing for a bank count as contention and are outside the figure. A triangle transferred at the first edge at which ``in_ready`` is high after ``rst_n`` sees the same figure, because ``in_ready`` stays low through the table clear after reset. So does one that follows a tag wrap, because the sweep holds no probe. The latency check (``tests/latency/run.sh``) sends one triangle at a time into each partition, 40 index triples a partition chosen so that some fall in one bank, some in two and some spread, and a triangle to all eight bins at the first ready edge after ``rst_n`` with its probes in one, two and three banks. It fails on any latency above 12.
 
 The throughput figure is the number of triangles accepted at ``in_*`` per 1000 cycles, counted over the cycles from the first to the last accepted beat of the draw, both included. Its goal is at least 250 x ``PROBE_LANES`` (750 at 3 lanes, 1500 at 6). The goal applies to this workload, which the testbench's workload run (``+test=workload``) sends:
 

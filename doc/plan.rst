@@ -44,7 +44,7 @@ Top
 
 The top's units sit along the spine between the two rows of partitions, west to east in the order the data flows.
 
-* The input stage has its port register and ``in_ready`` in the strip next to the pins, and a queue of three pairs in the spine. The port register loads on every transfer. ``in_ready`` is registered from a count of three credits at the pins. A transfer takes a credit, and the credit comes back through a register (``release_q``) one cycle after the issue takes the pair, so no path runs from the pins to the spine and back within a cycle. That register must sit in the spine beside the issue logic, so that its wire down to the pins has a whole cycle. A credit is used again three cycles after its transfer at the earliest, so three credits keep the port accepting a pair every cycle while the issue takes one every cycle. The issue reads the port register directly when the queue is empty. Every pair is also written into the queue with its bin mask and waits there if it is not taken.
+* The input stage has its port register and ``in_ready`` in the strip next to the pins, and a queue of three pairs in the spine. The port register loads on every transfer. ``in_ready`` is registered from a count of three credits at the pins. A transfer takes a credit, and the credit comes back through a register (``release_q``) one cycle after the issue takes the pair, so no path runs from the pins to the spine and back within a cycle. That register must sit in the spine beside the issue logic, so that its wire down to the pins has a whole cycle. A credit is used again three cycles after its transfer at the earliest, so three credits keep the port accepting a pair every cycle while the issue takes one every cycle. The issue reads the port register directly when the queue is empty. Every pair is also written into the queue with its bin mask and waits there if it is not taken. After reset a counter holds ``in_ready`` low until the partitions' table clear is over, so that no accepted triangle waits for it.
 * The split registers sit with the register block, so the input stage keeps a registered copy of them next to the pins. Each box coordinate is compared with that copy one 4-bit nibble at a time before the port register, because a whole 16-bit compare does not fit behind the port's input delay. The port register holds the nibble results, and the issue cycle joins them into the bin mask.
 * The issue stage keeps a credit counter for each partition's input FIFO. It issues a pair only when every partition that the pair hits has room, and a pair carrying an end of draw only when all eight have room. A full partition therefore stalls the unit only through its credits, and no stall signal has to cross the spine in one cycle. Credits come back through a register at the partition's pins and a second one at the counters, so the spine wire has a cycle to itself.
 * The issue register drives one 192-bit broadcast bus along the spine to four spine registers, one per column, each fed straight from the issue register and shared by the column's two partitions. Every partition is then the same number of cycles from the issue stage.
@@ -67,6 +67,8 @@ The partition is the largest and hardest unit. A triangle passes these stages:
 #. Drain of a closed batch at one macro word a cycle, as header, vertex beats and triangle beats.
 
 The probe loop (table read, compare against the entry and the in-flight inserts, and the update of the in-flight list) recurs every cycle in every bank and is the critical path of the partition.
+
+The table is cleared after reset, before any probe issues, because the macros power up random. It is swept again each time the 13-bit batch tag enters the other half of its range. The sweep clears one entry of every bank a cycle for 64 cycles and takes the write port from any write-back, which is then dropped, while probes go on. An entry written before a sweep starts is gone before the tag has moved on by 4,096 batches, so none survives the 8,192 batches until its own tag comes round again, and no probe ever waits for a sweep.
 
 Memories
 --------
@@ -243,7 +245,7 @@ Clocks
 
 Setup uncertainty is 22 ps and hold uncertainty 8 ps. Cells and nets are derated 5% early and late, and instances with only a typical view 10%. Hold is timed at SS and FF.
 
-The crossings between ``clk`` and ``pclk`` pass only through the request and acknowledge handshake (two-stage synchronizers) and the data held steady under it. They are bounded by a maximum delay of 741 ps ignoring clock latency, with hold set false, because the synchronizers take the request and acknowledge and the data is stable for at least two cycles of the receiving clock when it is sampled. The reset pins are asynchronous inputs and get the same bound, into their synchronizers and through the synchronizers' clear to ``in_ready``, ``out_valid`` and ``pready``.
+The crossings between ``clk`` and ``pclk`` pass only through the request and acknowledge handshake (two-stage synchronizers) and the data held steady under it. They are bounded by a maximum delay of 741 ps ignoring clock latency, with hold set false, because the synchronizers take the request and acknowledge and the data is stable for at least two cycles of the receiving clock when it is sampled. The reset pins are asynchronous inputs and get the same bound, into their synchronizers and through the synchronizers' clear to ``in_ready``, ``out_valid`` and ``pready``. A synchronizer's output falls without a clock edge. In the ``clk`` domain it reaches only the port gates and the region reset registers, each of which is the first stage of a synchronizer for that fall. In the ``pclk`` domain both reset views reach the APB slave's flip-flops only through a two-stage synchronizer, so that no edge can split the slave's state from its request and the request from its fields.
 
 Clock tree
 ----------
@@ -402,7 +404,7 @@ The table counts the registers a triangle passes after the edge that transfers i
    * - total, one triangle into an idle unit
      - 10
 
-A triangle with two probes in one bank needs one more arbitration cycle (11), and one whose three probes fall in one bank needs two more, which gives 12 against the specification's 12. The worst case therefore meets the limit with no margin. The FIFO front register cost the cycle that took the figure from 11 to 12, and it keeps the pin registers and the FIFO's own multiplexers out of the window's compares. Two triangles of one beat on one bank count as contention. Every partition is the same distance from the issue register, so the figure holds for the farthest one. The latency check (``tests/latency/run.sh``) measures it for 40 index triples in each partition and passes on the RTL of commit a8f9ce6 with the later partition timing changes.
+A triangle with two probes in one bank needs one more arbitration cycle (11), and one whose three probes fall in one bank needs two more, which gives 12 against the specification's 12. The worst case therefore meets the limit with no margin. The FIFO front register cost the cycle that took the figure from 11 to 12, and it keeps the pin registers and the FIFO's own multiplexers out of the window's compares. Two triangles of one beat on one bank count as contention. Every partition is the same distance from the issue register, so the figure holds for the farthest one. It holds for the first triangle after reset too, because ``in_ready`` stays low until the table clear is over, and for one after a tag wrap, because the sweep holds no probe. The latency check (``tests/latency/run.sh``) measures it for 40 index triples in each partition and passes on the RTL of commit a8f9ce6 with the later partition timing changes.
 
 Throughput
 ----------
@@ -451,7 +453,7 @@ Scan
 
 Resets are synchronous everywhere except in the reset synchronizers' own stages, because the kit's scan flip-flops have no asynchronous reset. Those stages are non-scan flip-flops kept off the chains, and their output is held inactive while ``scan_en`` is high. Clock gates take ``scan_en`` on their test pin.
 
-There are nine chains. Chain k (0 to 7) runs through a segment of the top and then partition k's single chain. Chain 8 holds the ``pclk`` flip-flops. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the top's clock tree is built, each chain's top segment is stitched again with the same flip-flops, so that those on one clock leaf follow each other. A link between two leaves sees their skew in shift mode and needs hold buffers, and the second stitch keeps the top's hold buffers inside the 7% of cell area (runs/top_scan_leaf_order.rst). The six stages of the three reset synchronizers stay off the chains.
+There are nine chains. Chain k (0 to 7) runs through a segment of the top and then partition k's single chain. Chain 8 holds the ``pclk`` flip-flops. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Once the top's clock tree is built, each chain's top segment is stitched again with the same flip-flops, so that those on one clock leaf follow each other. A link between two leaves sees their skew in shift mode and needs hold buffers, and the second stitch keeps the top's hold buffers inside the 7% of cell area (runs/top_scan_leaf_order.rst). The eight stages of the four reset synchronizers stay off the chains.
 
 .. list-table:: Chains as stitched in the placement trial (runs/placement_congestion.rst)
    :header-rows: 1
