@@ -57,5 +57,57 @@ pdngen
 foreach blockage $pin_edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# MACRO VIA PADS
+# The vias onto the macros' supply bars get an M4 pad as tall as the bar, 96 nm.
+# The macros have no layout, so in the GDS the pad stands alone, and the deck
+# refuses an M4 shape whose height is an even multiple of 24 nm (M4.W.3). Each
+# such via is drawn again with a pad of the minimum width, 24 nm, which also
+# keeps to the layer's width table and stays inside the bar.
+set pad_half_height [expr {round(0.012 * [$block getDefUnits])}]
+set m4 [[ord::get_db_tech] findLayer M4]
+set short_pads [dict create]
+foreach via [$block getVias] {
+  set tall 0
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4 && [$box getDY] > 2 * $pad_half_height} {
+      set tall 1
+    }
+  }
+  if {!$tall} {
+    continue
+  }
+  set short [odb::dbVia_create $block [$via getName]_pad24]
+  foreach box [$via getBoxes] {
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$box getTechLayer] eq $m4} {
+      set y0 [expr {-$pad_half_height}]
+      set y1 $pad_half_height
+    }
+    odb::dbBox_create $short [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1
+  }
+  dict set short_pads [$via getName] $short
+}
+set redrawn 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$sbox getBlockVia] getName]
+      if {![dict exists $short_pads $name]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      odb::dbSBox_create $swire [dict get $short_pads $name] $x $y [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr redrawn
+    }
+  }
+}
+puts "macro supply vias drawn with 24 nm pads: $redrawn"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
