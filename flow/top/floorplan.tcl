@@ -131,7 +131,7 @@ source $flow_dir/scan_swap.tcl
 # The wide ports' pins lie at the south edge, below the lower row, while their
 # logic sits in the spine, and no buffer fits over a partition. Each register
 # that drives a south output pin through at most two gates, or that an input
-# pin reaches through at most two, goes with those gates into a region in the
+# pin reaches through at most three, goes with those gates into a region in the
 # strip below the lower row, under its own half of the edge. The long wire to
 # the spine then runs in a register-to-register cycle, where a full period is
 # free, and the port budget covers only the short way to the pin.
@@ -163,12 +163,14 @@ proc port_cone {bterm} {
   return $cone
 }
 
-# The same for an input pin: the gates that it reaches through at most two
-# levels, and the registers at their end.
+# The same for an input pin: the gates that it reaches through at most three
+# levels, and the registers at their end. Synthesis gives out_ready three
+# levels to some of the head's bank bits, which then stood in the spine and
+# missed setup by 71 ps on global routes.
 proc port_input_cone {bterm} {
   set cone {}
   set frontier [list [$bterm getNet]]
-  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
