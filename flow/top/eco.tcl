@@ -141,7 +141,11 @@ foreach group $balance_groups {
 # the target on average, while single leaves can come out ahead of it. A port
 # register more than a link ahead gets links ahead of its own clock pin, as
 # far as the paths it launches leave room, one chain for the registers of a
-# leaf that need the same count.
+# leaf that need the same count. A register that an input pin reaches, and
+# whose own input has under 30 ps of setup slack here, timed without the 5%
+# derates, gets one link as well, where that keeps it within 20 ps after the
+# target: out_ready missed the head's bank bits by 25 ps in sign-off, where
+# those stood 44 ps before the mean at FF.
 set stream_inputs [get_ports {in_valid in_data* out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_data* out_last}]
 proc port_register_clock {pin} {
@@ -158,10 +162,11 @@ proc port_register_clock {pin} {
   }
   return [list "[$inst getName]/CLK"]
 }
-set port_clock_pins {}
+set input_clock_pins {}
 foreach pin [get_fanout -from $stream_inputs -endpoints_only] {
-  lappend port_clock_pins {*}[port_register_clock $pin]
+  lappend input_clock_pins {*}[port_register_clock $pin]
 }
+set port_clock_pins $input_clock_pins
 foreach pin [get_fanin -to $stream_outputs -startpoints_only] {
   lappend port_clock_pins {*}[port_register_clock $pin]
 }
@@ -169,8 +174,16 @@ set port_clock_pins [lsort -unique $port_clock_pins]
 set port_arrivals [arrivals $port_clock_pins max]
 set port_groups [dict create]
 set bounded 0
+set input_misses 0
 foreach pin $port_clock_pins arrival $port_arrivals {
   set links [expr {int(floor(($target - $arrival) / $link_ps))}]
+  if {$links < 1 && $pin in $input_clock_pins && $arrival + $link_ps < $target + 20.0} {
+    set data [get_pins -quiet [string map {/CLK /D} $pin]]
+    if {[llength $data] && [get_property $data slack_max] < 30.0} {
+      set links 1
+      incr input_misses
+    }
+  }
   if {$links < 1} {
     continue
   }
@@ -210,6 +223,7 @@ dict for {key loads} $port_groups {
 }
 puts [format "port registers: %d at the stream ports, %d moved toward %.1f ps by %d links in %d chains, %d held short by their own paths" \
   [llength $port_clock_pins] $port_moved $target $port_links [dict size $port_groups] $bounded]
+puts "port registers with under 30 ps on their input, given a link: $input_misses"
 
 join_load_regions
 set_dont_touch $balance_cells
@@ -217,7 +231,8 @@ puts [format "clock balance: %d groups against %.1f ps, %d links added, %d gates
   [llength $balance_groups] $target $added $skewed]
 
 read_mode $::env(SDC_SHIFT) routed
-set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_main_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_inputs [concat $scan_main_inputs [get_ports {scan_in[8]}]]
 foreach port $scan_inputs {
   set name [string map {[ _ ] {}} [get_full_name $port]]
   set pin [[ord::get_db_block] findBTerm [get_full_name $port]]
@@ -228,7 +243,8 @@ foreach port $scan_inputs {
       -buffer_name ${name}_delay_$link -net_name ${name}_delay_$link
   }
 }
-set_input_delay {*}[at_mean_arrival clk] -min -70 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -70 $scan_main_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min -70 [get_ports {scan_in[8]}]
 repair_timing -hold -hold_margin 5
 read_mode $::env(SDC_FUNC) routed
 
@@ -314,6 +330,39 @@ puts "stacked setup buffers: [llength $stacked]"
 if {[llength $stacked]} {
   remove_buffers {*}$stacked
 }
+
+# HOLD BUFFERS ON SETUP MISSES
+# The tree stage repairs hold on global routes, and this stage moves the
+# clocks again after it, so hold buffers stood on paths that now miss setup
+# with 40 to 65 ps of hold to spare (129 such buffers on one build, five on one
+# path to out_data). Each goes where the hold slack through it stays over 10 ps
+# without its delay at SS. The hold repair below puts back what is short.
+set hold_candidates {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name [get_property $pin instance]]
+    if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
+      lappend hold_candidates $name
+    }
+  }
+}
+set recovered {}
+foreach name [lsort -unique $hold_candidates] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [get_pins $name/Y]
+  set input [get_pins $name/A]
+  set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
+    [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+  if {[get_property $output slack_min] - $delay > 10.0} {
+    remove_buffers $name
+    lappend recovered $name
+  }
+}
+puts "hold buffers on setup misses: [llength [lsort -unique $hold_candidates]], [llength $recovered] removed"
 
 # INPUT PORT BUFFERS
 # Every switching input must meet a buffer before its logic. Inputs whose
