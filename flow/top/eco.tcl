@@ -331,39 +331,6 @@ if {[llength $stacked]} {
   remove_buffers {*}$stacked
 }
 
-# HOLD BUFFERS ON SETUP MISSES
-# The tree stage repairs hold on global routes, and this stage moves the
-# clocks again after it, so hold buffers stood on paths that now miss setup
-# with 40 to 65 ps of hold to spare (129 such buffers on one build, five on one
-# path to out_data). Each goes where the hold slack through it stays over 10 ps
-# without its delay at SS. The hold repair below puts back what is short.
-set hold_candidates {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set name [get_full_name [get_property $pin instance]]
-    if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
-      lappend hold_candidates $name
-    }
-  }
-}
-set recovered {}
-foreach name [lsort -unique $hold_candidates] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [get_pins $name/Y]
-  set input [get_pins $name/A]
-  set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
-    [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
-  if {[get_property $output slack_min] - $delay > 10.0} {
-    remove_buffers $name
-    lappend recovered $name
-  }
-}
-puts "hold buffers on setup misses: [llength [lsort -unique $hold_candidates]], [llength $recovered] removed"
-
 # INPUT PORT BUFFERS
 # Every switching input must meet a buffer before its logic. Inputs whose
 # loads include gates get one, sized by the repair that follows, at the centre
