@@ -59,7 +59,8 @@
       "+test=limits",
       "+test=backpressure",
       "+test=end_of_draw",
-      "+test=sharing"
+      "+test=sharing",
+      "+test=inserts"
     ]
   },
   "spec": "doc/interface.rst",
