@@ -602,4 +602,77 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 56 at the route stage
      - 0
      - 235,751 die
-The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the release build of commit 376404b.
+   * - Partition, same RTL and grid without a fanout limit (``partition_fanout_limit.rst``)
+     - partition
+     - placement
+     - -12.8 on global routes
+     - -145.7
+     - -5.7
+     - not read
+     - n/a
+     - 42,590 cells at synthesis
+   * - Partition with the APB, clear and sweep RTL, fanout limit 64 and 24 nm macro via pads, commit ca16f91 (``partition_fanout_limit.rst``, ``partition_macro_via_pads.rst``)
+     - partition
+     - GDS, after ECO, extracted
+     - +19.0 (SS); global routes at placement -53.1
+     - 0
+     - +11.0 (FF)
+     - 1,957 at the route stage
+     - 0
+     - 8,760 (cells, routed)
+   * - Top on that partition, first run (``top_strip_trees.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -11.6 (SS); global routes at placement -71.2
+     - -170.1
+     - +12.9 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Top, input port cones three gates deep (``top_strip_trees.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - -1.4 (SS); global routes at placement -36.4
+     - -6.2
+     - +13.0 (FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Top, trees built with the port regions lifted (``top_strip_trees.rst``)
+     - top
+     - GDS, after ECO, extracted; sign-off's clocks and slack checks alone
+     - -7.7 (SS); sign-off -24.6
+     - -112.1
+     - +13.5 (FF); sign-off -29.2 (shift, scan_in[8])
+     - not read
+     - 0
+     - 235,751 die
+   * - Top, ECO with hold buffers taken off setup misses (``top_strip_trees.rst``, not kept)
+     - top
+     - GDS, after ECO, extracted; flat timing
+     - -0.1 (SS)
+     - -0.1
+     - +3.3 (FF); flat -9.6 (SS), -10.3 (shift, FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Top, ECO with 25 ps more hold on the stream inputs (not kept)
+     - top
+     - GDS, after ECO, extracted; flat timing
+     - -13.0 (SS)
+     - -13.0
+     - +9.9 (FF); flat hold passes in func, -10.1 (shift, FF)
+     - not read
+     - 0
+     - 235,751 die
+   * - Top, ECO with a link for the bank bits and scan_in[8] delayed, commit fa4a205 (``top_strip_trees.rst``)
+     - top
+     - GDS, after ECO, extracted
+     - +1.9 (SS); global routes at placement -36.4
+     - 0
+     - +8.9 (FF); flat -11.0 (SS), -10.3 (shift, FF)
+     - 122 at the route stage
+     - 0
+     - 235,751 die
+
+The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the build of commit 121ae52 whose sign-off the README reports.
