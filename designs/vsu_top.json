@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=end_of_draw",
       "+test=sharing",
-      "+test=inserts"
+      "+test=inserts",
+      "+test=power_up +table_fill=5EED00CB"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2016,6 +2016,37 @@ module vsu_tb;
     end_test();
   endtask
 
+  // POWER-UP TABLE CONTENTS
+  // Run with +table_fill, so that every word of every table bank powers up as a valid
+  // entry of tag 0 and slot 511 for that index. Only the clear after reset keeps the first
+  // batch of each bin from hitting it, and a hit gives a slot at or above the batch's vertex
+  // count. Index 5EED00CB lands in entry 63 of bank 3 at three probe lanes, the last word
+  // that the clear writes.
+  task automatic test_power_up();
+    int unsigned stale;
+    deadline = 5000;
+    if (!$value$plusargs("table_fill=%h", stale)) begin
+      fail("power_up: no +table_fill given, so the table holds no stale entry to find");
+      finish_run();
+      return;
+    end
+    apb_write(ADDR_CTRL, 1);
+
+    // First use of the index at each vertex position, then hits beside it
+    for (int bin = 0; bin < 8; bin++) begin
+      int unsigned index [3];
+      int unsigned a = fresh_index();
+      int unsigned b = fresh_index();
+      foreach (index[k])
+        index[k] = fresh_index();
+      index[bin % 3] = stale;
+      send_beat(triangle_in_bin(bin, index[0], index[1], index[2]), triangle_in_bin(bin, a, stale, b));
+      send_beat(triangle_in_bin(bin, b, a, fresh_index()), empty_slot());
+      send_beat(triangle_in_bin(bin, stale, b, stale), empty_slot());
+    end
+    end_test();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2036,6 +2067,7 @@ module vsu_tb;
       "end_of_draw": test_end_of_draw();
       "sharing": test_sharing();
       "inserts": test_inserts();
+      "power_up": test_power_up();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

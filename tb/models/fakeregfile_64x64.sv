@@ -13,11 +13,19 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] memory [64];
+  logic [31:0] fill_index;
 
   // POWER-UP CONTENTS
+  // With +table_fill=INDEX (hex) every word holds a valid vertex table entry of tag 0 and
+  // slot 511 for that index, a stale hit that only the table clear after reset removes.
   initial begin
-    for (int i = 0; i < 64; i++)
-      memory[i] = {$urandom, $urandom};
+    if ($value$plusargs("table_fill=%h", fill_index)) begin
+      for (int i = 0; i < 64; i++)
+        memory[i] = {9'd0, 9'd511, 1'b1, 13'd0, fill_index};
+    end else begin
+      for (int i = 0; i < 64; i++)
+        memory[i] = {$urandom, $urandom};
+    end
     rdata_out = {$urandom, $urandom};
   end
 
