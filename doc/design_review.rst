@@ -6,7 +6,7 @@ The plan was read against the statement of work before design work began, with o
 
 The review was made at the planned 6 lanes, and its cases keep those figures. The design is now built at 3 lanes (runs/probe_lanes.rst).
 
-The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator and in Verilator on the RTL of commit cf6e9d4, and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
+The last column names the testbench runs (``+test=`` plusargs of the testbench) and scripts that cover each fault. Every run below passes in the simulator and in Verilator on the RTL of commit cf6e9d4 (``+test=power_up`` since commit f9c40b3), and a fault is shown closed only as far as its run reaches. The runs ``+test=random`` and ``+test=registers`` cover no single fault. They run the same checker over random traffic and over the register map.
 
 .. list-table:: Runs and results
    :header-rows: 1
@@ -33,6 +33,9 @@ The last column names the testbench runs (``+test=`` plusargs of the testbench) 
    * - ``+test=reset_cut``
      - reads of ``ID`` cut by a fall of ``rst_n`` at 2 ns steps through the access, with ``pslverr`` and ``prdata`` checked at completion and on the idle cycles after, and a read after each release
      - passes (fails on the RTL of commit 4c03c09 with the fall 50 to 60 ns into the access)
+   * - ``+test=power_up +table_fill=5EED00CB``
+     - every table word powered up as a valid entry of tag 0 for one index, then that index sent to every bin right after reset
+     - passes (fails when the clear after reset does not write the banks)
    * - ``tests/apb_reset/run.sh``
      - an access cut by ``rst_n`` with the slave's request or state held at its old value over the first ``pclk`` edge after the fall, at the wait and at the idle edge, then the accesses after the release
      - passes (the request held in the wait state hangs the RTL of commit 4c03c09; the other three holds pass on both)
