@@ -135,3 +135,37 @@ proc join_load_regions {} {
   }
   puts "cells joined to the regions of their loads: $joined"
 }
+
+# REGIONS LIFTED
+# New cells from the tree builder and from repair never go inside a region,
+# and land in the channel mouths beside the pin strip. These take the regions
+# off while such cells are made and draw them again, with the same boxes and
+# members, found again by name.
+proc lift_regions {} {
+  set lifted {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend lifted [list [$region getName] [$region getRegionType] $boxes [lmap inst [$region getRegionInsts] {$inst getName}]]
+    odb::dbRegion_destroy $region
+  }
+  return $lifted
+}
+
+proc restore_regions {lifted} {
+  set block [ord::get_db_block]
+  foreach entry $lifted {
+    lassign $entry name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    # A member that repair has removed meanwhile is passed over.
+    foreach name $members {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $region addInst $inst
+      }
+    }
+  }
+}

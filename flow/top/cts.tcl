@@ -78,28 +78,11 @@ puts "trees on [llength $tree_nets] nets, [llength $gated_nets] behind clock gat
 # channel mouths, up to 90 um from their registers (151 ps of slew at one
 # leaf). The regions are lifted while the trees are built and drawn again
 # after, and each tree's cells then join the region of their loads.
-set lifted_regions {}
-foreach region [$block getRegions] {
-  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  lappend lifted_regions [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
-  odb::dbRegion_destroy $region
-}
-
+set lifted_regions [lift_regions]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 30 -max_sink_slew 75 -no_gate_clones
-
-foreach lifted $lifted_regions {
-  lassign $lifted name type boxes members
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  foreach inst $members {
-    $region addInst $inst
-  }
-}
+restore_regions $lifted_regions
 join_load_regions
 detailed_placement
 estimate_parasitics -placement

@@ -258,6 +258,11 @@ read_mode $::env(SDC_FUNC) routed
 # and cost 180 ps of setup. Every other signal net is held by dont_touch while
 # these are repaired, since a repair of all nets also buffered the bus wires
 # and cost 74 ps of setup.
+# The regions are lifted for this repair, because repair placed its new
+# buffers outside them: a buffer of the scan-enable tree stood in a channel
+# mouth, 213 um from its loads along the pin strip (407 ps of slew). Lifted
+# through the setup and hold repairs as well, they cost 140 ps of setup.
+set lifted_regions [lift_regions]
 set block [ord::get_db_block]
 set scan_nets {}
 set frontier [list [[$block findBTerm scan_en] getNet]]
@@ -286,6 +291,37 @@ foreach pin [get_pins -hierarchical */ENA] {
   }
 }
 puts "gate enables over 256 ps of slew: $slow_enables nets"
+
+# A buffer of the tree that stands over 50 um from the centre of its loads
+# moves to that centre before the repair: one stood in a channel mouth and
+# drove two loads 120 and 213 um away along the pin strip.
+set moved_drivers 0
+foreach net $scan_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {round([mean $xs])}]
+  set y [expr {round([mean $ys])}]
+  set box [[$driver getInst] getBBox]
+  if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > 50 * [$block getDefUnits]} {
+    [$driver getInst] setLocation $x $y
+    incr moved_drivers
+  }
+}
+puts "scan-enable tree buffers moved to their loads: $moved_drivers"
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $scan_nets} {
@@ -298,6 +334,7 @@ repair_design
 foreach net $held {
   $net setDoNotTouch 0
 }
+restore_regions $lifted_regions
 
 # STACKED BUFFERS
 # Setup repair at placement left chains of buffers standing on one spot, each
