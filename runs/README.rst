@@ -667,12 +667,39 @@ Each row is a run that decided something. Slack is at the slow corner with 5% OC
      - 235,751 die
    * - Top, ECO with a link for the bank bits and scan_in[8] delayed, commit fa4a205 (``top_strip_trees.rst``)
      - top
-     - GDS, after ECO, extracted
-     - +1.9 (SS); global routes at placement -36.4
+     - GDS, after ECO, extracted; whole sign-off run stopped before DRC and IR
+     - +1.9 (SS); sign-off -10.3; global routes at placement -36.4
+     - 0; sign-off -55.7
+     - +8.9 (FF); flat -11.0 (SS), -10.3 (shift, FF); hold passes in sign-off
+     - 122 at the route stage
+     - 0 (sign-off's electrical check failed on two scan-enable pins)
+     - 235,751 die
+   * - Top, ECO with the regions lifted through every repair (``top_strip_trees.rst``, not kept)
+     - top
+     - after ECO
+     - -138.8 (SS, ECO stage)
+     - not read
+     - +9.9 (FF)
+     - not read
      - 0
-     - +8.9 (FF); flat -11.0 (SS), -10.3 (shift, FF)
+     - 235,751 die
+   * - Top, ECO with the scan-enable tree's far buffers moved to their loads, commit 85b1be0 (``top_strip_trees.rst``, ``signoff_excerpts.rst``)
+     - top
+     - GDS, after ECO, extracted; whole sign-off run
+     - +1.5 (SS); @@TOP_SO_SETUP@@; flat -25.6; global routes at placement -36.4
+     - 0
+     - +6.1 (FF); flat -11.2 (SS), -10.3 (shift, FF)
      - 122 at the route stage
      - 0
      - 235,751 die
+   * - Partition, whole sign-off runs on the build of commit 121ae52 (``signoff_excerpts.rst``)
+     - partition
+     - whole sign-off run, twice
+     - +24.7 in sign-off
+     - 0
+     - +10.7 (FF) in sign-off
+     - 1,957 at the route stage
+     - 0
+     - 8,760 (cells, routed); SIGNOFF OPEN (mutants 25 of 30), then SIGNOFF PASS with the inserts run
 
 The pictures ``partition_place.png``, ``partition_congestion.png`` and ``top_place.png`` are made by ``make pictures`` from the placed DEFs, and ``top_final.png`` by ``make build/top/final.png`` from the routed top, all in the build of commit 121ae52 whose sign-off the README reports.

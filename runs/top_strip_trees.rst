@@ -2,7 +2,7 @@
 Top: port cones and clock trees in the pin strip
 ==========================================================
 
-Six runs of the top, 8 threads, on the partition built from the reset and sweep changes, its fanout limit of 64 and its 24 nm macro via pads. Each run kept the changes of the one before.
+Nine runs of the top, 8 threads, on the partition built from the reset and sweep changes, its fanout limit of 64 and its 24 nm macro via pads. Each run kept the changes of the one before.
 
 First run: the head's bank bits in the spine
 =============================================
@@ -106,4 +106,28 @@ Results
      - 4,353 (5.17%)
      - 4,278 (5.12%)
 
-In the third run the worst setup paths moved to the head's data registers and ``out_data``, where five hold buffers from the tree stage's hold repair stand on one path (data_q[21] to out_data[149], -7.7 ps). The sixth run's figures and its sign-off are in the README and ``runs/signoff_excerpts.rst``.
+In the third run the worst setup paths moved to the head's data registers and ``out_data``, where five hold buffers from the tree stage's hold repair stand on one path (data_q[21] to out_data[149], -7.7 ps).
+
+Sign-off of the sixth run
+=========================
+
+The sixth run (commit fa4a205, the build of commit 121ae52) went to a whole sign-off run, which was stopped after 51 minutes, before DRC and IR, when the flow was to change again:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1503 s     25 of 30 [listed]
+   FAIL  electrical   15 of 19 items passed, 2113 s
+         fail slew/func/SS: 2 pins over; worst load_slew25622/A 0.4074 ns (at most 0.32), u_input_stage.port_entry_q[82]/SE 0.3735 ns
+   OPEN  slack        41 of 42 items passed, 2114 s
+         fail setup/func/SS: -0.010267 ns, out_ready to u_output_fifo.g_head_half[0].bank_q[2]/D; 13 of 20952 endpoints miss [listed]
+   PASS  lvs          7 of 7 items passed, 2583 s
+   PASS  clocks       16 of 16 items passed, 2857 s
+   PASS  power        4 of 4 items passed, 3071 s
+
+The clocks check passed, port skew at FF included, and hold passed everywhere, ``scan_in[8]`` included. The bank bits' link took out_ready's miss from -24.6 to -10.3 ps. The electrical failure is on the scan-enable tree: ``load_slew25391``, a BUFx2 from placement's repair, stood in the channel mouth at x = 224 um and drove ``port_entry_q[82]`` at x = 105 um and another buffer at x = 11 um. Repair puts its new buffers outside the regions, as the tree builder did.
+
+Three more runs changed the ECO stage:
+
+* The regions lifted from the scan-enable tree's repair through the last setup and hold repairs: -138.8 ps of setup after the ECO stage, not kept.
+* The regions lifted for the scan-enable tree's repair alone: the same figures and the same two pins as the sixth run.
+* With that, each tree buffer over 50 um from the centre of its loads moved to that centre before the repair (44 buffers): setup +1.5 ps at SS and hold +6.1 ps at FF after the final stage, and three pins of the tree still over the limit in the final stage's report (391, 362 and 361 ps at SS). This run, commit 85b1be0, is the one signed off; its figures are in the README and ``runs/signoff_excerpts.rst``.
