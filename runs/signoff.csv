@@ -4,18 +4,18 @@ vsu_partition,bench_cycles,24068
 vsu_partition,bench_probe_lanes,3
 vsu_partition,bench_triangles_per_kcycle,1566
 vsu_partition,bench_vertices_per_triangle_milli,943
-vsu_partition,cell_area_um2,8802.98
-vsu_partition,core_area_um2,20803.9
-vsu_partition,die_area_um2,21118.4
+vsu_partition,cell_area_um2,8760.35
+vsu_partition,core_area_um2,20861.1
+vsu_partition,die_area_um2,21175.8
 vsu_partition,excepted_endpoints,2
 vsu_partition,exceptions,3
-vsu_partition,hold_slack_ns,0.010403
+vsu_partition,hold_slack_ns,0.010652
 vsu_partition,period_ns,0.741
-vsu_partition,power_mw,79.2671
-vsu_partition,setup_slack_ns,0.017532
-vsu_partition,synth_cells,42154
-vsu_partition,timed_endpoints,43930
-vsu_partition,wire_length_um,622785
+vsu_partition,power_mw,79.1171
+vsu_partition,setup_slack_ns,0.024701
+vsu_partition,synth_cells,42774
+vsu_partition,timed_endpoints,43934
+vsu_partition,wire_length_um,590915
 vsu_top,bench_bins_per_triangle_milli,1037
 vsu_top,bench_cycles,24068
 vsu_top,bench_probe_lanes,3
