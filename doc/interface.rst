@@ -614,7 +614,7 @@ Where requests meet
    * - A ``drn_credit`` with no drain active
      - Dropped. The top sends such credits after the last beat has left the partition, until it has counted that beat, and takes them back into its pool.
    * - An APB access during or in the first cycles after a main-domain reset
-     - Normal completion if it completes at one of the first four ``pclk`` edges after ``rst_n`` falls, ``pslverr`` if it completes later during the reset, and either ``pslverr`` or normal completion (never a value from before the reset) in the first 5 ``pclk`` cycles after the release, as described under Resets of one domain.
+     - Either normal completion or ``pslverr`` if it completes at one of the first four ``pclk`` edges after ``rst_n`` falls, ``pslverr`` if it completes later during the reset, and either ``pslverr`` or normal completion (never a value from before the reset) in the first 5 ``pclk`` cycles after the release, as described under Resets of one domain.
    * - An APB access during or right after an APB-domain reset
      - Cut by the reset (``pready`` low), then completed normally by the first access after the release.
 
@@ -627,7 +627,7 @@ No port accepts a transfer while the logic behind it is in reset. ``in_ready`` a
 
 The APB side keeps running. It sees a fall of ``rst_n`` two or three ``pclk`` edges later, through a synchronizer. An access that completes at one of the first four ``pclk`` edges after ``rst_n`` falls can therefore complete normally. A read then returns the value that the register held before the reset, and a write takes effect and is undone by the reset. An access that completes later while the main domain is in reset completes with ``pslverr`` high and ``prdata`` zero, and ``prdata`` stays zero until the next access completes. A write that completes with ``pslverr`` has no effect. After ``rst_n`` rises, the APB side can take up to 5 ``pclk`` cycles to see the release. An access that starts within that window completes either with ``pslverr`` or normally, and a normal read returns the reset value or a value written since. It never returns a value from before the reset. The ``clk`` side ignores a request that was already raised when it left reset until it has seen the request low once.
 
-``presetn`` alone returns the APB slave and its half of the handshake to idle. ``pready`` is low from the moment ``presetn`` falls, and the slave's flip-flops follow two ``pclk`` edges later. An access cut by it must be issued again, and it may or may not have taken effect. The registers and counters keep their values, and the data path runs on. The first access after the release completes normally.
+``presetn`` alone returns the APB slave and its half of the handshake to idle. ``pready`` is low from the moment ``presetn`` falls, and the slave's flip-flops, ``prdata`` among them, take their reset values at the third ``pclk`` edge after the fall (the fourth if their synchronizer goes metastable). Until then they run on. An access cut by it must be issued again, and it may or may not have taken effect. The registers and counters keep their values, and the data path runs on. The first access after the release completes normally.
 
 Both resets together act as both of the above.
 
